@@ -1,0 +1,37 @@
+{
+  "top": "ring_hough",
+  "files": [
+    "rtl/rh_pkg.sv",
+    "rtl/rh_sram_2p_256x16.sv",
+    "rtl/rh_sram_2p_256x32.sv",
+    "rtl/rh_sram_1p_256x64.sv",
+    "rtl/rh_sram_1p_256x32.sv",
+    "rtl/rh_clock_gate.sv",
+    "rtl/rh_sync.sv",
+    "rtl/rh_reset_sync.sv",
+    "rtl/ring_hough.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 7.5, "target_ns": 7.5}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "ring_hough_tb",
+    "files": ["tb/ring_hough_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ring_hough_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ring_hough_func.sdc"]},
+  "goal": {"figure": "center_stage_load", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
