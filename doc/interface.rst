@@ -211,16 +211,19 @@ Memory test
 -----------
 
 A rising edge of ``bist_start``, after its two-stage synchronizer, requests
-memory test. ``hit_ready`` falls at once. If the fitter has been offered a word
+memory test. ``bist_start`` must stay high and then low for at least two
+cycles of ``clk`` each to be seen. When the request is taken, ``bist_done``
+and ``bist_fail`` fall and ``hit_ready`` falls on the next edge. If the fitter has been offered a word
 of an event whose last word it has not taken yet, the test waits until that
 last word has been taken, so the candidate stream never ends an event early.
 Then every event in flight is discarded, the output is emptied, and the
 March C- test runs on all 15 SRAMs through their test ports, one group after
 another: the eight histogram banks, the four accumulator banks, then the locus
-table and both replay buffers. ``bist_done`` falls when the test starts and
-rises when it ends; ``bist_fail`` is then the OR of the fail map of the 15
-SRAMs. Both hold until the next test or reset.
+table and both replay buffers. ``bist_done`` rises when the test ends, and
+``bist_fail`` is then the OR of the fail map of the 15 SRAMs. Both hold until
+the next test or reset, which clears them to 0.
 
-After the test the clear sweep runs, the table-valid bit is clear, event
+The registers and the locus holding register keep their values through
+memory test. After the test the clear sweep runs, the table-valid bit is clear, event
 numbers restart at 0 and the first event is flagged ``partial``, as after a
 reset. A ``bist_start`` that rises while a test runs is ignored.

@@ -1,3 +1,236 @@
+=============
+Specification
+=============
+
+The ring Hough engine finds the elliptical Cherenkov rings in the hits of one
+mirror half of the RICH photodetector. It votes every hit into a 64 x 64
+histogram of ring centers, takes up to eight local maxima of the histogram as
+candidates, and then replays the event's hits to vote for the orientation,
+axis ratio and axis length of each candidate. The chip carries two such
+blocks, one per mirror half, between the hit concentrator and the ring fitter.
+
+The block ``ring_hough`` is built flat in IHP SG13G2 at 133 MHz (7.5 ns). It
+contains 15 SRAM macros and about 31,000 standard cells. Two stages work on
+consecutive events. The center stage votes event n + 1 while the axis stage
+votes event n, and a ping-pong pair of replay buffers carries the hits from
+one stage to the other. The ports, word formats and registers are given in
+the interface document. The result of an event is defined exactly in section
+Algorithm below, and the reference model follows it.
+
+Pipeline
+========
+
+Intake and configuration
+------------------------
+
+The hit port is a two-entry skid buffer, so ``hit_ready`` comes straight from
+a flip-flop. The intake decodes every accepted word by its type. A hit goes to
+the vote lanes and is written at the same time to the current replay buffer,
+at its position within the event. Hits past the 256th are counted but not
+written, and the event is flagged ``overflow``. An end-of-event word closes
+the event. Configuration words go to the configuration registers, which hold
+the staging and working copies of the per-event settings, the locus holding
+register and the table-valid bit. When they take effect is given in the
+interface document, section Registers.
+
+``hit_ready`` is a credit computed one cycle ahead from the lanes' group
+counter. It lets the next hit in exactly when that hit's first table read will
+follow the last table read of the hit before it, so back-to-back hits leave
+the lanes no idle cycle and a hit is accepted at most once every
+64 / ``VOTE_LANES`` cycles. The credit is withheld while a LOCUS_WRITE waits
+for earlier hits, while the scatter holds the lanes, during the clear sweep
+and from a memory test request on.
+
+Locus table
+-----------
+
+One single-port 256x64 macro holds the table, eight words for each of the 32
+regions, with four 16-bit points in a word. A hit reads the eight words of its
+region, one a cycle with 8 lanes and one every two cycles with 4. A
+LOCUS_WRITE uses the same port between the reads of two hits. Read data is
+registered at the macro.
+
+Vote lanes
+----------
+
+The parameter ``VOTE_LANES`` sets the number of lanes, 8 by default or 4.
+Other values are not legal, because a hit's 64 votes must divide evenly. One
+table word gives eight votes, a vote for each of its four points and one for
+each mirror image. With 8 lanes, lane 2j adds point j of the word to the hit
+position and lane 2j + 1 subtracts it. With 4 lanes the word is used in two
+halves over two cycles. A hit therefore takes 64 / ``VOTE_LANES`` cycles.
+Votes that fall off the plane are dropped, and every other vote is registered
+with its bank, word and byte.
+
+The stage table below gives the path of a hit's first vote when its bank queue
+is empty. Edges are counted from the edge on which the hit is accepted.
+
+=====  =====================================================================
+Edge   Step
+=====  =====================================================================
+0      the hit is accepted into the skid buffer
+1      the intake registers the position and the address of table word 0
+2      the locus table reads word 0
+3      the table data is registered at the macro
+4      the lanes register the first votes with bank, word and byte
+5      the scatter merges the votes and enters them in the bank queues
+6      the queue issues, and the operation is registered beside its bank pair
+7      the bank reads the word on port A
+8      the read data is registered at the macro
+9      the sum is written through port B
+=====  =====================================================================
+
+The first write lands 9 edges after acceptance, one cycle inside the limit of
+10. With 8 lanes a hit reads the table at edges 2 to 9, and the next hit is
+accepted at edge 8, so that its first read comes at edge 10.
+
+Scatter
+-------
+
+The scatter merges the votes of one cycle that fall on one bank word into a
+single operation, which carries a separate increment for each byte of the
+word, and enters the operations in eight queues, one per bank. Each queue
+takes up to its enqueue width of operations a cycle and issues one a cycle.
+When a queue can't take a cycle's votes, the lanes hold and the credit keeps
+``hit_ready`` low, so bank conflicts show up as cycles per hit at the port.
+Because the lanes sit up to about 1 mm from the farthest bank pair, the queue
+output is registered once more next to each pair.
+
+The bank of a center bin is ``x[2:0] XOR h(y)`` (section Algorithm). The hash
+spreads a tilted locus over the eight banks. A linear map such as
+``(x + 3 y) mod 8`` was rejected, because it puts a point and its mirror image
+in one bank whenever their offset maps to 0 or 4, so a locus tilted by about
+45 degrees would load one bank with up to 18 of its 64 votes on every hit.
+
+The queue depth and enqueue width are sized by the scatter study on the most
+tilted loci of the mirror geometry, and checked on the workload. First
+estimates gave 8.3 to 9.7 cycles a hit for queues 8 to 16 deep that take three
+to eight votes a cycle, against the 10 allowed. The following figures are to
+be measured:
+
+- queue depth and enqueue width chosen by the scatter study
+- cycles a hit of the chosen hash and queues on the worst region's locus
+- cycles a hit on the overlap workload (section Throughput)
+
+Vote banks
+----------
+
+The twelve vote banks are one module in two sizes. The eight center banks on
+2P 256x16 macros hold two bins a word, and the four axis banks on 2P 256x32
+macros hold four. Port A only reads and port B only writes. A vote operation
+reads its word on port A, and the read data is registered at the macro with no
+logic in between. In the next cycle each byte's increment is added, saturating
+at 255, and the word is written through port B with the byte mask of the bytes
+that have a non-zero increment. The write therefore lands two edges after the
+read.
+
+The macro returns undefined data on every byte of port A when port B writes
+the same address on the same edge. The two operations ahead of a vote can
+still be writing its word. The one two slots ahead writes on the edge of the
+vote's read, and the one directly ahead writes an edge later. The bank
+compares the word address with both and forwards the younger match as a whole
+word, which is the older operation's read word with its own bytes replaced by
+their sums. Back-to-back votes to one bin, to the two bins of one word, and a
+point with its mirror image in one word then all count. A read that meets a
+write on one address is never used, and an assertion in the bank checks it.
+
+A take operation returns the word, forwarded where needed, and writes zero to
+it. The peak finder, the argmax and the clear sweep use take operations. The
+bank also reports every add that clamps at 255, merged increments included.
+
+Peak finder
+-----------
+
+When the event's last vote has been written, the peak finder reads word
+addresses 0 to 255 from all eight center banks at once, 16 bins of one row a
+cycle, with take operations that clear each word. The plane takes
+4,096 / 16 = 256 cycles. Two row buffers of 64 bins give the 3x3 window. The
+test for a local maximum and the list of at most eight candidates are those of
+section Algorithm. The candidates, the event's flags and hit count, and its
+working copy of the settings go to the axis stage as one event record. The
+peak finder runs on its own gated clock.
+
+Replay buffers
+--------------
+
+Two single-port 256x32 macros form a ping-pong pair. The center stage writes
+an event's hits into one buffer while the axis stage replays the previous
+event from the other. The first event after a reset or memory test uses
+buffer 0. The center stage switches buffers when the axis stage takes its
+event record, and the axis stage takes a record only when it has finished the
+event before. The buffer the center stage turns to has then been released,
+and the next event's hits wait at the port until the switch.
+
+Axis vote
+---------
+
+The axis stage replays the event's first 256 hits in their order of arrival.
+For each hit the polar offset, log radius and direction against every
+candidate are computed in parallel, and pairs outside the radius window are
+skipped. For each pair in the window and each of the four ratios, the 16
+orientations are normalized at once through the event's axis table, which
+gives one length per orientation. The accumulator bank is ``o[3:2]`` (section
+Algorithm), so the four orientations of one bank that give the same length
+merge into one word operation with an increment per byte. Each of the four
+axis banks works through its own short queue. A pair costs each bank four to
+sixteen operations (four ratios with one to four different lengths), so a pair
+takes about 7 cycles on ring hits and 16 at most.
+
+Argmax and output
+-----------------
+
+The argmax reads each candidate's 512 bins from the four axis banks, 16 bins a
+cycle, in 512 / 16 = 32 cycles, and clears them as it reads. It keeps the
+winning bin in the order given in section Algorithm. The output formats the
+candidate words, one per candidate or a single empty word, and offers them
+through a two-entry skid buffer, so ``cand_valid`` comes from a flip-flop.
+While ``cand_ready`` is low the output holds its word, and the axis stage,
+the center stage and finally ``hit_ready`` stop in turn. The axis vote
+and the argmax share one gated clock.
+
+Bit 63 of the candidate word reads 0 from a register of its own. It is kept
+for a later metal-only change that drives it, from spare cells, with a
+per-event flag set by every clamped add of the event.
+
+Control and clear sweep
+-----------------------
+
+Reset does not clear the SRAMs. After every reset and every memory test each
+stage therefore sweeps its vote banks with take operations at addresses 0 to
+255, which write zero, in 256 cycles. The center stage raises ``hit_ready`` and
+the axis stage accepts an event record only after their sweeps. The locus
+table is not swept, because it is reloaded and the table-valid bit is cleared.
+The replay buffers are not swept either, because a word is always written
+before it is replayed.
+
+The control unit sequences memory test. The synchronized rising edge of
+``bist_start`` stops the intake at once and keeps the output from offering the
+first word of a new event. The control unit then waits until no event is
+partly delivered, and holds a flush that returns every stage to its
+post-reset state while the test runs. The configuration registers keep their
+values through the flush, apart from the table-valid bit. When the test ends
+the flush is released and the stages sweep their banks.
+
+Memory test controller
+----------------------
+
+The memory test controller runs March C- on the core clock through the
+macros' test ports. The sequence is up(w0), up(r0, w1), up(r1, w0),
+down(r0, w1), down(r1, w0) and up(r0), ten operations a word, so 2,560 cycles
+for 256 words. The macros are taken in three groups, one group at a time: the
+eight histogram banks, the four accumulator banks, then the locus table and
+both replay buffers. All macros of a group share the address, the controls
+and one data bit, which is copied across the word. At most eight macros are
+active at once, so test power stays below that of the functional workload.
+
+The test enable of a group changes only with a quiet cycle before and after,
+as the macro requires. Read data is registered at the macro and compared in
+the next cycle, and every mismatch sets the macro's bit in a 15-bit fail map
+held in flip-flops, which scan can read. Each group takes 2,560 cycles and
+three for settling and draining, so the whole test takes about
+3 x 2,563 = 7,689 cycles (58 us), followed by the 256-cycle sweep. The
+controller runs on its own gated clock.
+
 Algorithm
 =========
 
@@ -45,14 +278,14 @@ Reading one word address from all eight banks thus gives the 16 bins
 Peak finder
 -----------
 
-After the event's last vote, every bin is examined in scan order. Neighbours
+After the event's last vote, every bin is examined in scan order. Neighbors
 outside the plane count as 0. Bin ``(y, x)`` with ``v`` votes is a local
 maximum when
 
 - ``v`` is greater than the event's PEAK_THRESHOLD,
-- ``v`` is greater than each neighbour that comes later in scan order
+- ``v`` is greater than each neighbor that comes later in scan order
   (``(y, x+1)``, ``(y+1, x-1)``, ``(y+1, x)``, ``(y+1, x+1)``), and
-- ``v`` is not less than each neighbour that comes earlier
+- ``v`` is not less than each neighbor that comes earlier
   (``(y-1, x-1)``, ``(y-1, x)``, ``(y-1, x+1)``, ``(y, x-1)``).
 
 So a flat pair gives one maximum, the earlier one. The maxima are then taken in
@@ -110,3 +343,332 @@ votes wins. A candidate with no axis vote reports bin ``(0, 0, 0)`` with 0
 votes. The candidate word carries the center, its votes, and the winning
 orientation ``o``, ratio ``j``, length ``l`` and its votes. An event with no
 candidate gives one word with ``empty`` set.
+
+Units
+=====
+
+The RTL has one module per file. The top instantiates the two stages, the
+control unit, the memory test controller and the synchronizers. Every SRAM,
+clock gate and synchronizer sits behind a wrapper.
+
+=====================  =========  ===================  =====================================================
+Module                 Instances  Within               Role
+=====================  =========  ===================  =====================================================
+``ring_hough``         1          top                  ports, parameter ``VOTE_LANES``
+``rh_reset_sync``      1          top                  reset synchronizer with the ``test_mode`` bypass
+``rh_sync``            1          top                  ``bist_start`` synchronizer
+``rh_control``         1          top                  reset and memory test sequencing, flush
+``rh_mbist``           1          top                  March C- controller and fail map
+``rh_center_stage``    1          top                  center vote and peak finder
+``rh_axis_stage``      1          top                  replay, axis vote, argmax and output
+``rh_skid``            1          center stage         two-entry skid buffer at the hit port
+``rh_intake``          1          center stage         word decode, event framing, hit count, credit
+``rh_config``          1          center stage         staging and working settings, holding register,
+                                                       table-valid bit
+``rh_locus_table``     1          center stage         locus table and its read and write ordering
+``rh_lanes``           1          center stage         ``VOTE_LANES`` vote lanes
+``rh_scatter``         1          center stage         merging and the eight bank queues
+``rh_vote_bank``       12         both stages          read-increment-write loop with forwarding
+                                                       (eight with two bytes, four with four)
+``rh_peak_finder``     1          center stage         readout, 3x3 maxima, candidate list
+``rh_replay``          1          axis stage           ping-pong replay buffers
+``rh_axis_vote``       1          axis stage           polar offset, normalization, word operations, queues
+``rh_log_radius``      8          axis vote            log radius of a hit against one candidate
+``rh_sector``          1          axis vote            direction of a hit-candidate pair
+``rh_axis_queue``      4          axis vote            word operations waiting for one axis bank
+``rh_argmax``          1          axis stage           winning bin of each candidate
+``rh_output``          1          axis stage           candidate word format and two-entry output buffer
+``rh_sram_*``          15         banks and buffers    macro wrappers
+``rh_clock_gate``      4          gated units          integrated clock gate with test enable
+``rh_pkg``             none       all                  center bank hash, event record type
+=====================  =========  ===================  =====================================================
+
+Memories
+========
+
+The sizes follow from the algorithm. The center histogram has
+64 x 64 = 4,096 bins of 8 bits, which is eight banks of 256 words of 16 bits,
+so that one word address gives 16 bins of one row. The axis accumulator has
+8 candidates x 4 ratios x 8 lengths x 16 orientations = 4,096 bins, which is
+four banks of 256 words of 32 bits. The locus table holds 32 regions x 32
+points x 16 bits = 256 words of 64 bits. A replay buffer holds 256 hits.
+
+===  ============================  =======================================  =============  ==============
+Bit  Use                           Macro                                    Words x bits   Size (um)
+===  ============================  =======================================  =============  ==============
+0    histogram bank 0              ``RM_IHPSG13_2P_256x16_c2_bm_bist``      256 x 16       420.0 x 137.0
+1    histogram bank 1              ``RM_IHPSG13_2P_256x16_c2_bm_bist``      256 x 16       420.0 x 137.0
+2    histogram bank 2              ``RM_IHPSG13_2P_256x16_c2_bm_bist``      256 x 16       420.0 x 137.0
+3    histogram bank 3              ``RM_IHPSG13_2P_256x16_c2_bm_bist``      256 x 16       420.0 x 137.0
+4    histogram bank 4              ``RM_IHPSG13_2P_256x16_c2_bm_bist``      256 x 16       420.0 x 137.0
+5    histogram bank 5              ``RM_IHPSG13_2P_256x16_c2_bm_bist``      256 x 16       420.0 x 137.0
+6    histogram bank 6              ``RM_IHPSG13_2P_256x16_c2_bm_bist``      256 x 16       420.0 x 137.0
+7    histogram bank 7              ``RM_IHPSG13_2P_256x16_c2_bm_bist``      256 x 16       420.0 x 137.0
+8    accumulator bank 0            ``RM_IHPSG13_2P_256x32_c2_bm_bist``      256 x 32       702.8 x 137.0
+9    accumulator bank 1            ``RM_IHPSG13_2P_256x32_c2_bm_bist``      256 x 32       702.8 x 137.0
+10   accumulator bank 2            ``RM_IHPSG13_2P_256x32_c2_bm_bist``      256 x 32       702.8 x 137.0
+11   accumulator bank 3            ``RM_IHPSG13_2P_256x32_c2_bm_bist``      256 x 32       702.8 x 137.0
+12   locus table                   ``RM_IHPSG13_1P_256x64_c2_bm_bist``      256 x 64       784.5 x 118.8
+13   replay buffer 0               ``RM_IHPSG13_1P_256x32_c2_bm_bist``      256 x 32       416.6 x 118.8
+14   replay buffer 1               ``RM_IHPSG13_1P_256x32_c2_bm_bist``      256 x 32       416.6 x 118.8
+===  ============================  =======================================  =============  ==============
+
+The bit is the macro's place in the memory test fail map. The macros cover
+8 x 0.0575 + 4 x 0.0963 + 0.0932 + 2 x 0.0495 = 1.038 mm2. Each wrapper ties
+``A_DLY`` and ``B_DLY`` high and puts the functional and test clock pins of
+its macro on one leaf net. In the two-port banks, port A only reads and port B
+only writes, in function and in test alike.
+
+Throughput
+==========
+
+The overlap workload sends events of 200 hits back to back, each with four
+rings of about 40 hits and 40 hits of uniform noise, with the fitter always
+ready. The center stage then votes one event while the axis stage votes the
+one before. An event is in steady state when its first hit is accepted while
+the axis stage votes the event before it.
+
+The center stage's figure is measured at the hit port. For every steady-state
+event the testbench counts the cycles from the acceptance of the event's first
+hit to the acceptance of its end-of-event word. The sum over these events,
+divided by their hits, is the figure, and the specification's limit is
+1.25 x 64 / ``VOTE_LANES`` cycles a hit, which is 10 with 8 lanes and 20 with
+4. Since the credit spaces hits 64 / ``VOTE_LANES`` cycles apart, the figure
+is about 8 cycles a hit with 8 lanes plus the cycles that bank conflicts hold
+the lanes. Idle cycles between hits count. The drain of the bank queues after
+the end-of-event word, the 256-cycle readout and any wait for a free replay
+buffer fall outside the figure, because they come after the end-of-event word
+and before the next event's first hit. The workload run prints the figure as
+``center_cycles_per_hit`` and the lane count as ``vote_lanes``.
+
+The event period is the number of cycles between the acceptance of the first
+hits of two consecutive events. With 8.3 to 9.7 cycles a hit it is about
+200 x 8.3 + 256 = 1,916 to 200 x 9.7 + 256 = 2,196 cycles, or 14.4 to 16.5 us,
+plus the queue drain and the hand-over to the axis stage. This is an estimate.
+
+The axis stage must keep pace, so that the center stage never waits for a
+replay buffer on the workload. With about 7 cycles for each of the 160 pairs
+of a ring hit and its own candidate, and 4 x 32 cycles of argmax, an event
+costs about 160 x 7 + 128 = 1,248 cycles, plus a cycle for each replayed hit
+that has no pair in the window. At the worst case of 16 cycles a pair it would
+cost 2,688 cycles and hold the center stage back. The workload run reports the
+event period and the axis stage's cycles per event beside the center figure,
+and prints the switching activity for power over a window in which both
+stages vote. The following figures are to be measured:
+
+- ``center_cycles_per_hit`` on the workload, with 8 lanes and with 4
+- the event period on the workload
+- the axis stage's cycles per event and its cycles per pair on ring hits
+
+Clocks, reset and test
+======================
+
+The block has one clock, ``clk``, and no asynchronous clock in functional
+mode. Three modes are timed.
+
+=========  ============  ===========  ===============  ====================================
+Mode       Clock period  ``scan_en``  ``test_mode``    Timed paths
+=========  ============  ===========  ===============  ====================================
+func       7.5 ns        0            0                function and memory test
+capture    40 ns         0            1                scan capture, reset from the pin
+shift      40 ns         1            1                scan shift at 25 MHz
+=========  ============  ===========  ===============  ====================================
+
+``rst_n`` is asserted asynchronously. It clears the two flip-flops of the reset
+synchronizer at once, and the synchronizer's output drives the asynchronous
+reset of every other flip-flop. Release passes the two flip-flops, so the block leaves reset
+on the second rising edge of ``clk`` after ``rst_n`` rises. In ``test_mode``
+the synchronizer is bypassed and the flip-flops take ``rst_n`` directly, so
+that the tester controls reset during capture. ``bist_start`` passes a
+two-flop synchronizer, and the control unit acts on its rising edge.
+
+Units that are idle for long stretches run on gated clocks. Each gate is an
+``sg13g2_slgcp_1`` behind a wrapper, with its test enable on ``scan_en`` so
+that shift clocks every flip-flop. The enable of a gate is computed by its own
+unit and is true whenever any flip-flop of the unit changes at the next edge,
+because a missed edge is a functional fault.
+
+=================================  ==============================================
+Gated clock                        Runs
+=================================  ==============================================
+configuration registers            while configuration words and event starts
+                                   are taken
+peak finder                        during readout and the hand-over of candidates
+axis vote and argmax               from taking an event record to its last word
+memory test controller             from the start of a test to its end
+=================================  ==============================================
+
+Every flip-flop is a mux-scan flip-flop with asynchronous reset. The flip-flops
+are stitched into eight chains of equal length, by placement, after the first
+global placement, between ``scan_in`` and ``scan_out`` on the south edge. The
+SRAMs are not on the chains, since memory test covers them, but the fail map
+is. With about 5,700 flip-flops a chain is about 5,700 / 8 = 713 long, and one
+load takes 713 x 40 ns = 28.5 us. Until the chains are stitched, the RTL drives
+``scan_out`` with 0. The following figures are to be measured:
+
+- flip-flops after synthesis and the length of each chain
+
+Floorplan
+=========
+
+The die is fixed from the first synthesis. The cells are estimated at about
+0.62 mm2 and the macros cover 1.04 mm2, so a utilization of 53% over the core needs
+(0.62 + 1.04) / 0.53 = 3.13 mm2. At 1.3:1 wide east-west the core is
+sqrt(3.13 / 1.3) = 1.551 mm high and 1.3 x 1.551 = 2.017 mm wide. With a
+margin of about 7.6 um on every side, in whole sites and rows, the die is
+about 2,032 x 1,566 um.
+
+All pins of a macro lie on one long edge, on Metal2. The macros are placed in
+facing pairs, the upper one in R0 with its pins on its lower edge and the
+lower one in MX with its pins on its upper edge, so that a channel of about
+60 um separates the two pin edges. The channel holds both banks'
+read-increment-write logic and registers. R0 and MX
+are the only orientations allowed, because the macros' supply pins run
+upright on Metal4 and the Metal5 stripes must cross them.
+
+===========================  =====================================================================
+Region                       Contents
+===========================  =====================================================================
+north edge, west to east     histogram pairs H0/H1, H2/H3, H4/H5, H6/H7, 40 um apart
+south edge, west to east     test pin gap, replay pair R0/R1, accumulator pairs A0/A1 and A2/A3,
+                             40 um apart
+middle band, west            hit intake at the west pins, configuration, locus table with its
+                             pins facing south
+middle band, center          lanes and scatter below the histogram pairs, peak finder
+middle band, east            axis vote above the accumulator pairs, argmax, output at the east
+                             pins
+middle band, south           memory test controller near the test pins
+===========================  =====================================================================
+
+A histogram pair is 420 um wide and 137 + 60 + 137 = 334 um high, and the
+north row is 4 x 420 + 3 x 40 = 1,800 um long, which leaves about 108 um at
+each end of the 2,017 um core. The south row is
+416.6 + 2 x 702.8 + 2 x 40 = 1,902 um long, and its free 115 um at the west
+end and its gaps let the test pins in. The replay pair is
+118.8 + 60 + 118.8 = 298 um high and the accumulator pairs 334 um, so the
+middle band is about 1,551 - 2 x 334 = 883 um high. The clock and reset pins
+enter through the middle gap of the north row, the hit stream pins at the
+middle band of the west edge and the candidate pins at the middle band of the
+east edge.
+
+Soft blockages at the mouths of the SRAM channels keep the placer from
+filling them with unrelated logic.
+
+Spare-cell groups are placed so that every standard cell has one within
+150 um. A group holds a NAND, a NOR, an inverter, an XOR, a scan flip-flop and
+a mux, with their inputs tied off, about 120 um2. The groups sit on a square
+grid of 200 um pitch, since no point is farther than 200 / sqrt(2) = 141 um
+from a node. A node that falls on a macro moves to the nearest free row site,
+often the channel of its pair. About 10 x 8 = 80 groups take about 0.01 mm2.
+
+Decap fills at least half of the empty row sites outside the SRAM channels and
+is placed before detailed routing. The core outside the macros is about
+3.13 - 1.04 = 2.09 mm2, the channels take about 0.21 mm2, and the cells about
+0.6 mm2, so about 1.3 mm2 of row sites is empty and at least 0.65 mm2 of it
+takes decap. These are estimates. The following figures are to be measured:
+
+- cell count and cell area after synthesis, the die and the utilization
+- spare groups placed and the largest distance from a cell to its group
+- the decap share of the empty row sites outside the channels
+
+Power
+=====
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails in the rows,
+Metal5 stripes across the whole core, the macros' own grids where the Metal5
+stripes cross their Metal4 supply pins, and TopMetal1 stripes running
+north-south in VDD and VSS pairs. TopMetal2 belongs to the chip.
+
+Each rail is fed at five points only, where the chip's TopMetal2 straps cross
+the north and south edges. VDD is fed at three points on the north edge and
+two on the south, and VSS at two on the north and three on the south. The
+points are spread evenly in x and alternate between the rails, so that every
+TopMetal1 stripe pair at a feed position is fed with one rail at each end.
+The positions are given in the integration document, section Supply taps.
+
+The static drop limit is 2% per rail at 1.25 times the power of the overlap
+workload. A static drop is linear in current, so the limit at the workload's
+own power is 2% / 1.25 = 1.6%, which is 19.2 mV at the nominal 1.2 V. The
+drop is analyzed with the activity of the workload's power window. A first
+estimate of the drop is 4 to 15 mV at 1.25 times the power, against 24 mV.
+The following figures are to be measured:
+
+- the workload's power
+- the largest static drop on VDD and on VSS
+
+Timing budgets
+==============
+
+SRAM read data arrives late. The slow-corner Liberty of the macros gives the
+access times below, from the fastest to the slowest entry of their tables.
+
+===================  ====================
+Macro                Access at slow (ns)
+===================  ====================
+2P 256x16            5.07 to 5.21
+2P 256x32            5.25 to 5.39
+1P 256x64            5.15 to 5.29
+1P 256x32            5.13 to 5.26
+===================  ====================
+
+For the slowest, the read path keeps 7.5 - 1.05 x 5.39 - 0.23 - 0.3 = 1.3 ns
+for the wire to its register, after the 5% derate, the 0.23 ns setup
+uncertainty and the scan flip-flop's setup of 0.2 to 0.35 ns. Read data is
+therefore registered at the macro pins, with no logic in between. The
+read-increment-write loop then starts from a register, and has
+7.5 - 0.23 - 0.6 + 0.38 = 7.05 ns, less the derate, for the forwarding
+select, the saturating add and the wire along a pin edge of up to 700 um. Here
+0.6 ns is the flip-flop's clock-to-output at a moderate load and 0.38 ns the
+least negative setup of the write data pins. The write pins need up to 1.0 ns
+of hold at the slow corner and 0.4 ns at the fast corner, so the short paths
+into the macros take hold buffers. These figures are estimates until the
+placed timing report at the slow corner.
+
+Port delays count from the mean clock arrival at the registers, so the clock
+insertion delay doesn't eat into them. Every port is registered next to its
+pins.
+
+=============================  ========  ===============  =======================
+Port                           Outside   Inside           Load or driver
+=============================  ========  ===============  =======================
+``hit_valid``, ``hit_data``    2.8 ns    4.2 ns           ``sg13g2_buf_4``
+``hit_ready``                  2.8 ns    4.5 ns           10 fF
+``cand_valid``, ``cand_data``  4.0 ns    3.3 ns           20 fF
+``cand_ready``                 4.0 ns    3.0 ns           ``sg13g2_buf_4``
+test pins in func              3.75 ns   3.2 to 3.5 ns    10 fF, ``sg13g2_buf_4``
+every pin in the test modes    10 ns     29.5 to 29.8 ns  10 fF, ``sg13g2_buf_4``
+=============================  ========  ===============  =======================
+
+The inside budget is the period less the outside delay and the 0.23 ns
+uncertainty, and for inputs less about 0.3 ns of setup as well. The hit stream
+counts 2.8 ns in both directions because the concentrator is adjacent, and
+the candidate stream 4.0 ns because the fitter is across the die. ``rst_n``
+and ``bist_start`` have no clocked budget. Their wires to the synchronizers
+are bounded to half a period, and hold is not checked on them.
+
+The clock insertion delay is at most 3.0 ns and the skew at most 0.6 ns. Both
+engines and the concentrator are built to these figures, so that the top
+balances them without delay cells. The tree drives about 5,700 flip-flops,
+four clock gates and 54 macro clock pins on 15 leaf nets, from the middle of
+the north edge across a core of 2.0 x 1.55 mm. A tree of 2.3 to 2.8 ns is
+expected, an estimate that leaves 0.2 to 0.7 ns. The following figures are to
+be measured:
+
+- clock insertion delay and skew at every corner
+- setup and hold slack of the SRAM read paths and the read-increment-write
+  loops at the slow corner after placement
+
+Sizes and margins
+=================
+
+The remaining sizes are set against the overlap workload.
+
+====================  ============================  ==============================================
+Size                  Value                         Margin
+====================  ============================  ==============================================
+replay buffer         256 hits                      56 hits over the workload's 200
+candidates            8 an event                    twice the workload's 4 rings
+vote counters         8 bits, saturating at 255     a ring of about 40 hits gives its center and
+                                                    its axis bin of the order of 40 votes
+hit count             10 bits, saturating at 1023   5 times the workload's 200 hits
+====================  ============================  ==============================================

@@ -1,0 +1,218 @@
+Design review
+=============
+
+The plan was reviewed against its requirements before any design work, in
+ordinary operation, at its limits, through errors and mode changes, and in its
+budgets. Every finding came with a case that fails, and the plan was fixed.
+Findings R1 to R10 concern the plan as first written, and S1 to S4 the plan
+after those fixes. The table lists each finding with its failing case, its
+severity, the fix or the reason for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``hit_ready`` low while the lanes were busy, hit n + 1 was
+       accepted two cycles after hit n's last table read and its table data
+       came two cycles later still. The lanes idled 3 cycles a hit, so a hit
+       took 11 cycles with 8 lanes before any conflict, against 10. Accepting
+       early into the skid buffer instead put the first write 13 to 14
+       cycles after acceptance, against 10.
+     - serious
+     - ``hit_ready`` is a credit from the lanes' group counter, so the next
+       hit's first table read follows the last one of the hit before. The
+       specification gives the stage table, with the first write 9 edges
+       after acceptance.
+     - latency, workload
+   * - R2
+     - Bins (row 10, column 16) and (row 10, column 24) share word 41 of one
+       bank, in bytes 0 and 1. A vote to the second, two slots behind a vote
+       to the first, read the word on the edge of its write and got undefined
+       data. A match on word and byte forwarded nothing, so byte 1 became
+       undefined plus 1.
+     - serious
+     - The bank forwards on a word address match, as a whole word.
+     - forwarding
+   * - R3
+     - With bank ``(x + 3 y) mod 8``, a point and its mirror image share a
+       bank whenever their offset maps to 0 or 4. A 12 x 9 ellipse tilted 46
+       degrees put 18 of its 64 votes on one bank, and the model gave 10.1 to
+       12.1 cycles a hit on the workload, against 10.
+     - serious
+     - Bank ``x[2:0] XOR h(y)``, with the hash chosen on the most tilted loci
+       of the mirror geometry, and bank queues sized on the worst region.
+     - scatter study, workload
+   * - R4
+     - At 16 cycles a hit-candidate pair, the 160 ring pairs of a workload
+       event cost 2,688 cycles with the argmax, against 1,976 to 2,196 for
+       the center stage. The center stage waited 490 to 710 cycles an event,
+       and both stages voted together for 72% of the time or less.
+     - serious
+     - The four orientations of one bank that give one length merge into one
+       word write, about 7 cycles a pair on ring hits. The throughput figure
+       states what it leaves out, and the power activity comes from a window
+       in which both stages vote.
+     - workload
+   * - R5
+     - Hits h1 and h2, a threshold word, h3 and end-of-event. The intake held
+       the threshold word until h1 and h2 were done with the old threshold,
+       which happens only at the readout after end-of-event, which waited
+       behind the held word. ``hit_ready`` stayed low for good.
+     - serious
+     - Thresholds, windows and the axis table are staged and take effect with
+       the next event. Only a locus table write waits for the table reads of
+       earlier hits.
+     - config
+   * - R6
+     - ``bist_start`` during traffic. After March C- and the sweep, the axis
+       stage went on replaying zeroed words and the center stage voted the
+       rest of its event through a zeroed table, giving false candidates with
+       no flag.
+     - serious
+     - Memory test discards the events in flight and empties the output as a
+       reset does, and clears the table-valid bit. Until the table is loaded
+       again, hits are accepted but not voted, and their events are flagged.
+     - bist, bist_midtraffic
+   * - R7
+     - ``rst_n`` after hit 100 of 200. The concentrator, not reset, sent hits
+       101 to 200 and the end-of-event word, which the block took as a whole
+       event 0 with no flag.
+     - serious
+     - The first event after a reset is processed and flagged ``partial``,
+       and event numbers restart at 0.
+     - reset, reset_stages
+   * - R8
+     - A bin at 253 receives a merged increment of 3. The counter clamps and
+       a vote is lost, but the flag rule, a vote reaching a counter already
+       at 255, does not fire.
+     - minor
+     - The flag is set whenever an add clamps, merged increments included.
+     - saturation
+   * - R9
+     - Bins (2, 3), (3, 2) and (3, 4) hold 40 votes and their other
+       neighbors fewer. The scan-order rule marks both (3, 2) and (3, 4) as
+       maxima of one plateau.
+     - minor
+     - A maximum close to a kept one is dropped, in the form that S4 gives.
+     - peaks
+   * - R10
+     - The read path of the 2P 256x32 macro at the slow corner keeps about
+       1.3 ns after the 5% derate, the 0.23 ns uncertainty and the scan
+       flip-flop's setup, not the 1.5 ns stated.
+     - minor
+     - The figure is corrected. Read data stays registered at the macro
+       pins, with no logic in between.
+     - placed timing
+   * - S1
+     - The state of the table-valid bit after reset was not defined, so an
+       event could vote through a table of unknown content.
+     - serious
+     - Every reset and every memory test clear the bit, and a TABLE_VALID
+       word sets it after a full load. An explicit word was chosen over
+       counting 256 written words, because a user can reload part of the
+       table while it is valid.
+     - config, bist
+   * - S2
+     - Settings sent between two events could apply to the next event or to
+       the one after, depending on timing.
+     - minor
+     - The working copy is taken when the event's first word, a hit or its
+       end-of-event word, is accepted.
+     - config
+   * - S3
+     - Memory test started while a candidate word was offered withdrew the
+       word and cut its event short.
+     - serious
+     - The test waits until an event whose first word was offered has
+       delivered its last word.
+     - bist_midtraffic
+   * - S4
+     - Suppression dropped a real maximum with fewer votes near a kept one,
+       and the result depended on the direction of the scan.
+     - serious
+     - Only a maximum with exactly the votes of a kept candidate, within two
+       bins of it, is dropped. Maxima with different votes never suppress
+       each other.
+     - peaks, with a pair of 60 and 50 votes in both orders
+
+The review also recomputed the following and found them sound: the macro
+area of 1.037 mm2 and the die for 53% utilization, the north and south macro
+rows of 1,800 and 1,902 um, the center bank map giving 16 bins of one row for
+one word address, the 4,096 bins of both memories, the forwarding depth of two
+votes, the port budgets with registers at the pins, a clock tree of about 2.3
+to 2.8 ns, the cell estimate, and the IR scaling of 2% / 1.25 = 1.6%.
+
+Runs
+----
+
+The runs named above are these. A testbench run is selected with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Kind
+     - Checks
+   * - workload
+     - testbench
+     - the overlap workload against the reference model, the center stage's
+       cycles per hit, the event period, the axis stage's cycles, and the
+       activity of the power window
+   * - forwarding
+     - testbench
+     - votes to the two bins of one word issued one and two cycles apart, and
+       a point with its mirror image in one word
+   * - saturation
+     - testbench
+     - bins driven past 255 by single and merged votes, and the clamp report
+   * - peaks
+     - testbench
+     - flat pairs, an L-shaped plateau, equal and unequal maxima within two
+       bins in both orders, more than eight maxima, edges, and the threshold
+   * - sizes
+     - testbench
+     - events with no hit, one and two hits, 256, 257, 300 and 1030 hits, and
+       event numbers wrapping at 256
+   * - config
+     - testbench
+     - configuration words in mid-event, a locus table write among hits,
+       settings between events, TABLE_VALID after reset and a partial reload
+   * - stalls
+     - testbench
+     - ``cand_ready`` in patterns from always to never ready, with idle gaps in
+       the hit stream, and nothing lost
+   * - reset
+     - testbench
+     - ``rst_n`` in mid-event and between events, with the concentrator going
+       on, and a hit offered in the first cycle after reset ends
+   * - bist
+     - testbench
+     - memory test after a drain and in mid-traffic, hits before the reload
+       of the table, and settings kept through the test
+   * - latency
+     - property
+     - a hit's first vote reaches its bank's write port within 10 cycles of
+       acceptance, for the second hit of a burst as well
+   * - reset_stages
+     - property
+     - no port accepts or offers a transfer while the logic behind it is in
+       reset or sweeping
+   * - bist_midtraffic
+     - property
+     - memory test requested in any cycle of traffic never withdraws an
+       offered word or cuts an event
+   * - scatter study
+     - model
+     - cycles a hit for each region's locus against queue depth and enqueue
+       width (``model/scatter_study.py``)
+   * - placed timing
+     - layout
+     - the timing report of the placed design at the slow corner
