@@ -102,15 +102,34 @@ spreads a tilted locus over the eight banks. A linear map such as
 in one bank whenever their offset maps to 0 or 4, so a locus tilted by about
 45 degrees would load one bank with up to 18 of its 64 votes on every hit.
 
-The queue depth and enqueue width are sized by the scatter study on the most
-tilted loci of the mirror geometry, and checked on the workload. First
-estimates gave 8.3 to 9.7 cycles a hit for queues 8 to 16 deep that take three
-to eight votes a cycle, against the 10 allowed. The following figures are to
-be measured:
+The hash and the queues were sized with the cycle model of the lanes and the
+scatter in the reference model (``model/scatter_study.py``). Eight lanes take
+one locus-table word a cycle, votes to one bank word in one cycle are merged
+into one operation, each queue takes up to its enqueue width of operations a
+cycle and issues one, and a group whose operations don't all fit is held with
+the lanes until the rest are taken. The figure is the vote phase in cycles a
+hit, on 40 events of the overlap workload and on 400 hits spread evenly over
+each region, of which the worst region is given.
 
-- queue depth and enqueue width chosen by the scatter study
-- cycles a hit of the chosen hash and queues on the worst region's locus
-- cycles a hit on the overlap workload (section Throughput)
+==============================  ============  ============  ============  ============
+Bank map                        depth 8,      depth 8,      depth 12,     depth 12,
+                                width 3       width 4       width 3       width 4
+==============================  ============  ============  ============  ============
+``{y[0], y[2], y[1]} ^ y[5:3]`` 8.36 / 9.27   8.29 / 9.23   8.20 / 8.86   8.10 / 8.83
+``(x + 3 y) mod 8``             8.91 / 11.02  8.30 / 9.90   8.88 / 11.02  8.09 / 9.32
+``y[2:0]``                      9.20 / 10.51  8.93 / 10.45  8.91 / 9.74   8.45 / 9.59
+``y[2:0] ^ y[5:3]``             8.73 / 9.71   8.56 / 9.65   8.51 / 9.19   8.25 / 9.10
+no hash                         10.48 / 14.00 9.74 / 13.91  10.18 / 11.90 8.97 / 11.18
+==============================  ============  ============  ============  ============
+
+Each entry gives the workload figure and the worst region's. The chosen hash
+has the best worst region in every column, and an enqueue width above 4 gains
+nothing with it. The queues are 12 deep and take 4 operations a cycle. The
+worst region is region 9, whose locus is nearly circular, and the most tilted
+corner loci give 8.01 to 8.03 cycles a hit for every XOR hash. With 4 lanes
+every map gives 16.01 cycles a hit. These figures rest on the model's mirror
+geometry, which is a smooth assumed variation of the ellipse over the plane,
+and the study must be run again with the real mirror loci.
 
 Vote banks
 ----------
@@ -288,7 +307,7 @@ maximum when
 - ``v`` is not less than each neighbor that comes earlier
   (``(y-1, x-1)``, ``(y-1, x)``, ``(y-1, x+1)``, ``(y, x-1)``).
 
-So a flat pair gives one maximum, the earlier one. The maxima are then taken in
+So a flat pair gives one maximum, the later one in scan order. The maxima are then taken in
 scan order into a list of at most eight candidates, ordered by votes, highest
 first, with equal votes in scan order:
 
@@ -446,19 +465,25 @@ hits of two consecutive events. With 8.3 to 9.7 cycles a hit it is about
 200 x 8.3 + 256 = 1,916 to 200 x 9.7 + 256 = 2,196 cycles, or 14.4 to 16.5 us,
 plus the queue drain and the hand-over to the axis stage. This is an estimate.
 
-The axis stage must keep pace, so that the center stage never waits for a
-replay buffer on the workload. With about 7 cycles for each of the 160 pairs
-of a ring hit and its own candidate, and 4 x 32 cycles of argmax, an event
-costs about 160 x 7 + 128 = 1,248 cycles, plus a cycle for each replayed hit
-that has no pair in the window. At the worst case of 16 cycles a pair it would
-cost 2,688 cycles and hold the center stage back. The workload run reports the
-event period and the axis stage's cycles per event beside the center figure,
-and prints the switching activity for power over a window in which both
-stages vote. The following figures are to be measured:
+The plan expected the axis stage to keep pace with the center stage, at about
+7 cycles for each of the 160 pairs of a ring hit and its own candidate. The
+cycle model of the axis stage (``model/scatter_study.py --axis``) does not
+bear that out on the overlap workload. There the hits of the other rings and
+the noise hits also fall in the radius window of a candidate, which gives
+about 350 pairs an event at 5.6 cycles a pair. The axis stage then needs
+2,151 cycles an event on average against the center stage's 1,875, so the
+event period (2,348 cycles in the model) is set by the axis stage, and the
+center stage waits about 460 cycles an event for the hand-over. The center
+figure is not affected, because that wait lies outside it, but the power
+window of the workload holds cycles in which only the axis stage votes. The
+workload run reports the event period and the axis stage's cycles beside the
+center figure.
+
+The following figures are to be measured on the RTL:
 
 - ``center_cycles_per_hit`` on the workload, with 8 lanes and with 4
 - the event period on the workload
-- the axis stage's cycles per event and its cycles per pair on ring hits
+- the axis stage's cycles per event
 
 Clocks, reset and test
 ======================
