@@ -20,7 +20,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=forwarding", "+test=saturation", "+test=peaks", "+test=sizes",
+                 "+test=config", "+test=stalls", "+test=reset", "+test=bist", "+test=latency",
+                 "+test=reset_stages", "+test=bist_traffic"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ring_hough_model.py",

@@ -1,9 +1,12 @@
 package rh_pkg;
 
   // bank of a center bin; the hash spreads tilted loci over the banks
+  // callers pass the whole column, of which the bank takes the low three bits
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [2:0] center_bank(input logic [5:0] row, input logic [5:0] column);
     center_bank = column[2:0] ^ {row[0], row[2], row[1]} ^ row[5:3];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // one event handed from the center stage to the axis stage
   typedef struct packed {

@@ -40,7 +40,9 @@ module rh_sram_2p_256x32 (
     .B_ADDR      (write_addr),
     .B_DIN       (write_data),
     .B_DLY       (1'b1),
+    /* verilator lint_off PINCONNECTEMPTY */
     .B_DOUT      (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .B_BM        (write_mask),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en),

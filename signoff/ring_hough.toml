@@ -29,3 +29,9 @@ sdc = ["constraints/ring_hough_capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ring_hough_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes a mux-scan flop after the floorplan, and the chains are stitched by placement"
