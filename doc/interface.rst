@@ -226,4 +226,6 @@ the next test or reset, which clears them to 0.
 The registers and the locus holding register keep their values through
 memory test. After the test the clear sweep runs, the table-valid bit is clear, event
 numbers restart at 0 and the first event is flagged ``partial``, as after a
-reset. A ``bist_start`` that rises while a test runs is ignored.
+reset. A ``bist_start`` that rises while a test runs is ignored. The synchronizer
+reads 0 during reset, so a ``bist_start`` held high through a reset starts a
+new test once the reset ends.
