@@ -1,0 +1,37 @@
+# test clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.23 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan shift: every flop takes its scan input, and the flops take rst_n directly through the reset bypass
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n hit_valid hit_data[*] cand_ready test_mode scan_en scan_in[*] bist_start}]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# every pin from the tester
+set inputs [get_ports {hit_valid hit_data[*] cand_ready test_mode scan_en scan_in[*]}]
+set outputs [all_outputs]
+set_input_delay {*}$outside -max 10.0 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 10.0 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
+
+# asynchronous inputs
+# rst_n resets every flop through the bypass and bist_start enters a two-flop synchronizer, so neither has a clocked budget.
+# Their paths are bounded to half a period from the pin instead, and hold is meaningless for them.
+set_input_delay {*}$outside 0.0 [get_ports {rst_n bist_start}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n bist_start}]
+set_false_path -hold -from [get_ports {rst_n bist_start}]

@@ -1,0 +1,53 @@
+export DESIGN_NAME = ring_hough
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# views
+export MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+                RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export SLOW_CORNER = slow_1p08V_125C
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
+                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(SLOW_CORNER).lib)
+
+# constraints
+export FUNC_SDC = constraints/ring_hough_func.sdc
+export FLOW_SDC = constraints/ring_hough_flow.sdc
+export MODE_SDCS = constraints/ring_hough_func.sdc constraints/ring_hough_capture.sdc constraints/ring_hough_shift.sdc
+export SDC_DIR = /opt/signoff
+
+# synthesis
+# scan flops, latches and the clock-gate cells are kept out; the gates are instantiated in the RTL
+export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# floorplan
+export CORE_UTILIZATION = 53
+export DIE_ASPECT = 1.3
+export CORE_MARGIN = 7.56
+export PLACE_SITE = CoreSite
+export MACRO_CHANNEL = 60
+export MACRO_PAIR_SPACING = 40
+export MACRO_HALO = 4
+export CHANNEL_MOUTH = 20
+export LOCUS_TABLE_INSET = 120
+export LOCUS_TABLE_GAP = 40
+export IO_PIN_SPACING = 2.4
+export IO_HOR_LAYER = Metal3
+export IO_VER_LAYER = Metal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# scan
+export SCAN_CHAINS = 8
+
+# power grid
+export SUPPLY_FEEDS_NORTH = VDD VSS VDD VSS VDD
+export SUPPLY_FEEDS_SOUTH = VSS VDD VSS VDD VSS
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
