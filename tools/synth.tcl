@@ -16,7 +16,9 @@ read_rtl -top $env(DESIGN_NAME) {*}$env(RTL_FILES)
 link_design $env(DESIGN_NAME)
 read_sdc -read_dir $env(SDC_DIR) $env(SYNTH_SDC)
 
-synthesize
+# inner stages guide the equivalence check and leave the netlist as it is
+file delete -force $env(REPORT_DIR)/stages
+synthesize -stages $env(REPORT_DIR)/stages
 write_netlist $env(NETLIST)
 report_cell_usage > $env(REPORT_DIR)/cells.rpt
 report_design_area > $env(REPORT_DIR)/area.rpt

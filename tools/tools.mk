@@ -7,3 +7,30 @@ run_synthesis = $(SYNTHESIS) tools/synth.tcl
 run_layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit
 run_early = $(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early
+
+# equivalence of a layout's netlist with the RTL, in functional mode
+EQUIVALENCE = eqcheck
+EQUIVALENCE_THREADS = 8
+EQUIVALENCE_BUDGET = 300
+EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
+EQUIVALENCE_SCAN_OUTPUTS = scan_out
+EQUIVALENCE_SCAN_DATA = scan_in[0]
+
+# The checker refuses a path through a symbolic link and inputs in its working folder,
+# so it runs in the real folder $(2) with everything it reads in $(2)/inputs.
+# $(1) is the DEF, $(2) the folder.
+define run_equivalence
+rm -rf $(2)
+mkdir -p $(2)/inputs
+INPUT_DEF=$(1) OUTPUT_NETLIST=$(2)/$(DESIGN_NAME).v \
+  $(run_layout) -log $(2)/netlist.log flow/write_netlist.tcl > /dev/null || { tail -20 $(2)/netlist.log; exit 1; }
+$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+  $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) --findings $(2)/reference.findings \
+  -o $(2)/inputs/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+cp -r $(dir $(NETLIST))stages $(2)/inputs/stages
+python3 tools/equivalence_job.py --design design.json --netlist $(2)/$(DESIGN_NAME).v --folder $(2) \
+  --constants "$(EQUIVALENCE_CONSTANTS)" --scan-outputs "$(EQUIVALENCE_SCAN_OUTPUTS)" --scan-data "$(EQUIVALENCE_SCAN_DATA)" \
+  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) --liberty $(SLOW_LIB_FILES)
+cd $$(realpath $(2)) && { $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; grep -h 'Verdict' eqcheck.log || tail -20 eqcheck.log; exit $$status; }
+endef
