@@ -18,7 +18,7 @@ PLACE_DEF = $(BUILD)/place/$(DESIGN_NAME).def
 PLACED_IMAGE ?= doc/images/$(DESIGN_NAME)_placed.png
 LAYOUT_SCRIPTS = flow/setup.tcl flow/config.mk
 
-.PHONY: all synth floorplan global_place place ci-flow early image check-floorplan clean FORCE
+.PHONY: all synth floorplan global_place place ci-flow ci-equivalence early image check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -92,6 +92,10 @@ ci-flow: $(GLOBAL_PLACE_DEF)
 	  || { grep -A5 '^FAIL' $(BUILD)/floorplan/check_grid.log; exit 1; }
 	@grep -h '^grid checks' $(BUILD)/floorplan/check_grid.log
 	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+# CI: the netlist of global placement proved equal to the RTL
+ci-equivalence: $(GLOBAL_PLACE_DEF)
+	$(call run_equivalence,$(GLOBAL_PLACE_DEF),$(BUILD)/equivalence)
 
 check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
