@@ -65,8 +65,15 @@ module rh_config (
       if (register == AXIS_TABLE) begin
         staged_axis_table[index] <= data[7:0];
       end
+      // one quarter at a time; an indexed part-select here is simulated wrongly
+      // in the mutant netlist of the sign-off flow, so each quarter is spelled out
       if (register == LOCUS_DATA) begin
-        locus_data[16*index[1:0] +: 16] <= data;
+        case (index[1:0])
+          2'd0: locus_data[15:0] <= data;
+          2'd1: locus_data[31:16] <= data;
+          2'd2: locus_data[47:32] <= data;
+          default: locus_data[63:48] <= data;
+        endcase
       end
       if (register == TABLE_VALID) begin
         table_valid <= data[0];
