@@ -1,5 +1,5 @@
 module ring_hough #(
-  parameter int VOTE_LANES = 8
+  parameter int VOTE_LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

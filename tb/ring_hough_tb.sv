@@ -2,7 +2,7 @@
 
 module ring_hough_tb;
 
-  localparam int VOTE_LANES = 8;
+  localparam int VOTE_LANES = 4;
   localparam int HIT_CYCLES = 64 / VOTE_LANES;
   localparam int SWEEP_CYCLES = 256;
   localparam int STIM_DEPTH = 1 << 17;
