@@ -105,3 +105,125 @@ early: $(PLACE_DEF)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/place
+
+SCAN_DEF = $(BUILD)/scan/$(DESIGN_NAME).def
+SPARES_DEF = $(BUILD)/spares/$(DESIGN_NAME).def
+TREE_DEF = $(BUILD)/cts/tree.def
+CTS_DEF = $(BUILD)/cts/$(DESIGN_NAME).def
+CLOCK_CORNERS = slow fast typ
+
+.PHONY: scan spares cts check-scan check-spares check-clock check-decap
+
+scan: $(SCAN_DEF)
+spares: $(SPARES_DEF)
+cts: $(CTS_DEF) $(BUILD)/cts/timing.rpt
+
+# scan chains by location, with the scan enable and reset trees
+$(BUILD)/scan/inputs.sha: $(PLACE_DEF) FORCE
+	$(call stamp,$(PLACE_DEF) $(LAYOUT_SCRIPTS) flow/scan_chains.tcl)
+
+$(SCAN_DEF): $(BUILD)/scan/inputs.sha
+	INPUT_DEF=$(PLACE_DEF) OUTPUT_DEF=$@ REPORT_DIR=$(@D) \
+	  $(run_layout) -log $(@D)/scan_chains.log flow/scan_chains.tcl > /dev/null || { tail -20 $(@D)/scan_chains.log; exit 1; }
+
+# spare-cell groups
+$(BUILD)/spares/inputs.sha: $(SCAN_DEF) FORCE
+	$(call stamp,$(SCAN_DEF) $(LAYOUT_SCRIPTS) flow/spares.tcl)
+
+$(SPARES_DEF): $(BUILD)/spares/inputs.sha
+	INPUT_DEF=$(SCAN_DEF) OUTPUT_DEF=$@ REPORT_DIR=$(@D) \
+	  $(run_layout) -log $(@D)/spares.log flow/spares.tcl > /dev/null || { tail -20 $(@D)/spares.log; exit 1; }
+
+# clock tree, timing repair at both corners, then decap
+$(BUILD)/cts/inputs.sha: $(SPARES_DEF) FORCE
+	$(call stamp,$(SPARES_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/clock_tree.tcl)
+
+$(TREE_DEF): $(BUILD)/cts/inputs.sha
+	INPUT_DEF=$(SPARES_DEF) OUTPUT_DEF=$@ CORNERS="$(REPAIR_CORNERS)" \
+	  $(run_layout) -log $(@D)/clock_tree.log flow/clock_tree.tcl > /dev/null || { tail -20 $(@D)/clock_tree.log; exit 1; }
+	@grep -h '^corner' $(@D)/clock_tree.log
+
+$(BUILD)/cts/decap_inputs.sha: $(TREE_DEF) FORCE
+	$(call stamp,$(TREE_DEF) $(LAYOUT_SCRIPTS) flow/decap.tcl)
+
+$(CTS_DEF): $(BUILD)/cts/decap_inputs.sha
+	INPUT_DEF=$(TREE_DEF) OUTPUT_DEF=$@ \
+	  $(run_layout) -log $(@D)/decap.log flow/decap.tcl > /dev/null || { tail -20 $(@D)/decap.log; exit 1; }
+	@grep -h '^decap' $(@D)/decap.log
+
+# timing with the built tree, one corner a session
+$(BUILD)/cts/timing.rpt: $(CTS_DEF) $(FUNC_SDC) flow/corners.tcl flow/report_corner.tcl
+	for corner in $(REPAIR_CORNERS); do \
+	  CORNERS=$$corner INPUT_DEF=$(CTS_DEF) SDC=$(FUNC_SDC) REPORT=$(@D)/timing_$$corner.rpt \
+	    $(run_layout) -log $(@D)/report_$$corner.log flow/report_corner.tcl > /dev/null || { tail -20 $(@D)/report_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(REPAIR_CORNERS),$(@D)/timing_$(corner).rpt) > $@
+	@grep -h '^corner' $@
+
+check-scan: $(CTS_DEF)
+	python3 scripts/check_floorplan.py --def $(CTS_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+check-spares: $(CTS_DEF)
+	python3 scripts/check_spares.py --def $(CTS_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+check-decap: $(CTS_DEF)
+	python3 scripts/check_decap.py --def $(CTS_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+# insertion delay and skew at every corner, from the tree's own delays
+check-clock: $(CTS_DEF) flow/corners.tcl flow/clock_report.tcl
+	for corner in $(CLOCK_CORNERS); do \
+	  CORNERS=$$corner INPUT_DEF=$(CTS_DEF) REPORT=$(BUILD)/cts/clock_$$corner.txt \
+	    $(run_layout) -log $(BUILD)/cts/clock_$$corner.log flow/clock_report.tcl > /dev/null || { tail -20 $(BUILD)/cts/clock_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_clock.py $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(BUILD)/cts/clock_$(corner).txt) \
+	  --insertion $(CLOCK_INSERTION_LIMIT) --skew $(CLOCK_SKEW_LIMIT) --slew $(CLOCK_SLEW_LIMIT)
+
+# routing starts from the clock tree stage
+ROUTE_INPUT_DEF ?= $(BUILD)/cts/$(DESIGN_NAME).def
+GLOBAL_ROUTE_DEF = $(BUILD)/global_route/$(DESIGN_NAME).def
+GLOBAL_ROUTE_GUIDE = $(BUILD)/global_route/$(DESIGN_NAME).guide
+DETAIL_ROUTE_DEF = $(BUILD)/detail_route/$(DESIGN_NAME).def
+FINAL_DEF = $(BUILD)/final/$(DESIGN_NAME).def
+FINAL_NETLIST = $(BUILD)/final/$(DESIGN_NAME).v
+FINAL_GDS = $(BUILD)/final/$(DESIGN_NAME).gds
+
+.PHONY: global_route detail_route final gds
+
+global_route: $(GLOBAL_ROUTE_DEF)
+detail_route: $(DETAIL_ROUTE_DEF)
+final: $(FINAL_DEF) $(FINAL_NETLIST)
+gds: $(FINAL_GDS)
+
+# global routing and antenna diodes, with a congestion picture; detailed routing waits for zero overflow
+$(BUILD)/global_route/inputs.sha: $(ROUTE_INPUT_DEF) FORCE
+	$(call stamp,$(ROUTE_INPUT_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/global_route.tcl flow/route_layers.tcl flow/congestion_image.tcl \
+	  flow/macros.tcl flow/pins.tcl)
+
+$(GLOBAL_ROUTE_DEF): $(BUILD)/global_route/inputs.sha
+	INPUT_DEF=$(ROUTE_INPUT_DEF) OUTPUT_DEF=$@ GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) REPORT_DIR=$(@D) \
+	  $(run_layout) -log $(@D)/global_route.log flow/global_route.tcl > /dev/null || { tail -20 $(@D)/global_route.log; exit 1; }
+	INPUT_DEF=$@ IMAGE=$(@D)/congestion.png \
+	  $(run_heat_map) -log $(@D)/congestion_image.log flow/congestion_image.tcl > /dev/null 2>&1 || { tail -20 $(@D)/congestion_image.log; exit 1; }
+	@grep -h '^overflow\|^antenna' $(@D)/global_route.log
+	@grep -q '^overflow 0$$' $(@D)/global_route.log
+
+# detailed routing on the router's own thread count, with antenna repair
+$(BUILD)/detail_route/inputs.sha: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/detail_route/inputs.sha: $(GLOBAL_ROUTE_DEF) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_DEF) $(GLOBAL_ROUTE_GUIDE) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/detail_route.tcl)
+
+$(DETAIL_ROUTE_DEF): private THREADS = $(ROUTE_THREADS)
+$(DETAIL_ROUTE_DEF): $(BUILD)/detail_route/inputs.sha
+	INPUT_DEF=$(GLOBAL_ROUTE_DEF) GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) OUTPUT_DEF=$@ REPORT_DIR=$(@D) \
+	  $(run_layout) -log $(@D)/detail_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(@D)/detail_route.log; exit 1; }
+	@grep -h '^router violations\|^antenna\|^wiring' $(@D)/detail_route.log
+
+# filler cells, the final DEF and its netlist
+$(BUILD)/final/inputs.sha: $(DETAIL_ROUTE_DEF) FORCE
+	$(call stamp,$(DETAIL_ROUTE_DEF) $(LAYOUT_SCRIPTS) flow/final.tcl)
+
+$(FINAL_DEF): $(BUILD)/final/inputs.sha
+	INPUT_DEF=$(DETAIL_ROUTE_DEF) OUTPUT_DEF=$@ OUTPUT_NETLIST=$(FINAL_NETLIST) \
+	  $(run_layout) -log $(@D)/final.log flow/final.tcl > /dev/null || { tail -20 $(@D)/final.log; exit 1; }
+
+$(FINAL_NETLIST): $(FINAL_DEF)

@@ -43,6 +43,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*] bist_done bist_fai
 # asynchronous inputs
 # rst_n is asserted asynchronously and bist_start enters a two-flop synchronizer, so neither has a clocked budget.
 # Their paths are bounded to half a period from the pin instead, and hold is meaningless for them.
-set_input_delay {*}$outside 0.0 [get_ports {rst_n bist_start}]
+# Their delay counts from the clock's source, not from the tree's mean arrival: the bound ignores the latency
+# at the capturing flops, so a latency on the launch side alone would eat into it.
+set_input_delay -clock clk 0.0 [get_ports {rst_n bist_start}]
 set_max_delay 3.75 -ignore_clock_latency -from [get_ports {rst_n bist_start}]
 set_false_path -hold -from [get_ports {rst_n bist_start}]

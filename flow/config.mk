@@ -51,3 +51,47 @@ export SUPPLY_FEEDS_SOUTH = VSS VDD VSS VDD VSS
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+
+# routing
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_MACRO_ROW_ADJUSTMENTS = Metal2 0.1 Metal3 0.3 Metal4 0 Metal5 0.1
+export ROUTE_ROW_MARGIN = 50
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export ROUTE_THREADS = 8
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# scan stitching and the scan enable and reset trees
+export SCAN_BAND = 30
+export SYNCHRONIZERS = u_reset_sync u_bist_sync
+export SCAN_PORT_BUFFER = sg13g2_buf_2
+export DISTRIBUTION_FANOUT = 8
+export DISTRIBUTION_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
+# spare cells
+export SPARE_PITCH = 200
+export SPARE_REACH = 150
+export SPARE_TARGET = 135
+
+# clock tree and repair at both corners
+export FAST_CORNER = fast_1p32V_m40C
+export FAST_SRAM_CORNER = fast_1p32V_m55C
+export TYP_CORNER = typ_1p20V_25C
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
+                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(FAST_SRAM_CORNER).lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
+                       $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(TYP_CORNER).lib)
+export REPAIR_CORNERS = slow fast
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 300
+export CTS_MAX_SKEW = 0.3
+export CTS_MAX_SINK_SLEW = 0.22
+export HOLD_MARGIN = 0.03
+export SRAM_HOLD_MARGIN = 0.1
+export CLOCK_INSERTION_LIMIT = 3.0
+export CLOCK_SKEW_LIMIT = 0.6
+export CLOCK_SLEW_LIMIT = 0.150
+
+# decap
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DECAP_SHARE = 0.6

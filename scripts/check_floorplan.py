@@ -11,6 +11,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270", "FN": "MY", "FE": "MYR90", "FS": "MX", "FW": "MXR90"}
 LEGAL_ORIENTATIONS = ("R0", "MX")
 TEST_PINS = re.compile(r"(test_mode|scan_.*|bist_.*)$")
+SPARE = re.compile(r"spare_\d+_\d+_")
 SIDES = [(re.compile(r"hit_"), "west"), (re.compile(r"cand_"), "east"), (TEST_PINS, "south"),
          (re.compile(r"(clk|rst_n)$"), "north")]
 
@@ -173,22 +174,34 @@ def trace_chains(design, masters):
     port_net = {pin: net for net, terminals in design["nets"].items() for instance, pin in terminals if instance == "PIN"}
     chains = {}
     for port in sorted(port for port in ports if port.startswith("scan_in")):
-        net, length, seen = port_net[port], 0, set()
+        net, flops, seen, end = port_net[port], [], set(), None
         while net and net not in seen:
             seen.add(net)
-            if any(instance == "PIN" and pin.startswith("scan_out") for instance, pin in design["nets"][net]):
+            outputs = [pin for instance, pin in design["nets"][net] if instance == "PIN" and pin.startswith("scan_out")]
+            if outputs:
+                end = outputs[0]
                 break
-            following = None
-            for instance, pin in sinks.get(net, []):
-                master = design["components"][instance]["master"]
-                if pin == "SCD":
-                    length += 1
-                    following = drivers.get((instance, "Q")) or drivers.get((instance, "Q_N"))
+            # the next scan input or scan port behind this net, through buffers and delay cells
+            following, queue, visited = None, [net], {net}
+            while queue and following is None:
+                current = queue.pop(0)
+                if current != net and any(instance == "PIN" and pin.startswith("scan_out")
+                                          for instance, pin in design["nets"][current]):
+                    following = current
                     break
-                if pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
-                    following = drivers.get((instance, "X")) or drivers.get((instance, "Y"))
+                for instance, pin in sinks.get(current, []):
+                    master = design["components"][instance]["master"]
+                    if pin == "SCD":
+                        flops.append(instance)
+                        following = drivers.get((instance, "Q")) or drivers.get((instance, "Q_N"))
+                        break
+                    if pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate\w*)_", master):
+                        output = drivers.get((instance, "X")) or drivers.get((instance, "Y"))
+                        if output and output not in visited:
+                            visited.add(output)
+                            queue.append(output)
             net = following
-        chains[port] = length
+        chains[port] = (flops, end)
     return chains
 
 
@@ -277,15 +290,24 @@ def main():
     # scan: every flop a scan flop, then eight chains within one flop of equal length
     plain = [name for name, component in design["components"].items() if re.match(r"sg13g2_df", component["master"])]
     expect(not plain, f"{len(plain)} flops have no scan input, such as {plain[:3]}")
+    # spare flops stay off the chains; no chain ends on a synchronizer's stage
     chains = trace_chains(design, masters)
     wanted = int(settings["SCAN_CHAINS"])
-    flops = sum(1 for component in design["components"].values() if re.match(r"sg13g2_sdf", component["master"]))
-    if not any(chains.values()):
+    flops = sum(1 for name, component in design["components"].items()
+                if re.match(r"sg13g2_sdf", component["master"]) and not SPARE.match(name))
+    if not any(flops for flops, _ in chains.values()):
         notes.append(f"{flops} scan flops, chains not stitched yet")
     else:
-        lengths = [chains.get(f"scan_in[{index}]", 0) for index in range(wanted)]
+        lengths = [len(chains.get(f"scan_in[{index}]", ([], None))[0]) for index in range(wanted)]
+        for index in range(wanted):
+            end = chains.get(f"scan_in[{index}]", ([], None))[1]
+            expect(end == f"scan_out[{index}]", f"chain from scan_in[{index}] ends at {end}, not at scan_out[{index}]")
         expect(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} differ by more than one flop")
         expect(sum(lengths) == flops, f"chains hold {sum(lengths)} of {flops} scan flops")
+        stages = tuple(f"{synchronizer}.stage" for synchronizer in settings.get("SYNCHRONIZERS", "").split())
+        for port, (members, _) in chains.items():
+            for end in (members[:1] + members[-1:]):
+                expect(not end.replace("\\", "").startswith(stages), f"chain of {port} ends on synchronizer stage {end}")
         notes.append(f"scan chains {lengths}")
 
     for note in notes:
