@@ -124,7 +124,8 @@ no hash                         10.48 / 14.00 9.74 / 13.91  10.18 / 11.90 8.97 /
 
 Each entry gives the workload figure and the worst region's. The chosen hash
 has the best worst region in every column, and an enqueue width above 4 gains
-nothing with it. The queues are 12 deep and take 4 operations a cycle. The
+nothing with it. The queues are 8 deep and take 4 operations a cycle, because the queue
+storage is built as four interleaved sub-queues and its depth must be a power of two. The
 worst region is region 9, whose locus is nearly circular, and the most tilted
 corner loci give 8.01 to 8.03 cycles a hit for every XOR hash. With 4 lanes
 every map gives 16.01 cycles a hit. These figures rest on the model's mirror
