@@ -57,11 +57,13 @@ severity, the fix or the reason for none, and the run that covers it.
      - The four orientations of one bank that give one length merge into one
        word write, about 7 cycles a pair on ring hits. The throughput figure
        states what it leaves out, and the power activity comes from a window
-       in which both stages vote. Still open: the cycle model of the axis
-       stage finds about 350 pairs an event on the modelled workload, since
-       other rings' hits and noise fall in the radius window, so the axis
-       stage sets the event period and the center stage waits about 460
-       cycles an event (section Throughput of the specification).
+       in which both stages vote. The cycle model of the axis stage found
+       about 350 pairs an event on the modelled workload, since other rings'
+       hits and noise fall in the radius window, so with 8 lanes the axis
+       stage would set the event period. The block is built with 4 lanes,
+       where the workload run gives an event period of 3,612 cycles against
+       2,186 for the axis stage, so the axis stage keeps pace (section
+       Throughput of the specification).
      - workload, scatter study (``--axis``)
    * - R5
      - Hits h1 and h2, a threshold word, h3 and end-of-event. The intake held

@@ -53,8 +53,14 @@ registered at the macro.
 Vote lanes
 ----------
 
-The parameter ``VOTE_LANES`` sets the number of lanes, 8 by default or 4.
-Other values are not legal, because a hit's 64 votes must divide evenly. One
+The parameter ``VOTE_LANES`` sets the number of lanes, 4 or 8, and the block
+is built with 4. Other values are not legal, because a hit's 64 votes must
+divide evenly. The lane count was chosen by the cell count at the first
+synthesis, against the estimate of 31,000 instances. With the same synthesis
+settings (area, no constraints) the design came to 42,355 cells with 8 lanes
+and 37,537 with 4, so 4 lanes come nearer the estimate. Both counts are above
+it, mostly because of the scatter's queues and the axis stage's event record,
+and no function was cut to close the gap. One
 table word gives eight votes, a vote for each of its four points and one for
 each mirror image. With 8 lanes, lane 2j adds point j of the word to the hit
 position and lane 2j + 1 subtracts it. With 4 lanes the word is used in two
@@ -81,8 +87,10 @@ Edge   Step
 =====  =====================================================================
 
 The first write lands 9 edges after acceptance, one cycle inside the limit of
-10. With 8 lanes a hit reads the table at edges 2 to 9, and the next hit is
-accepted at edge 8, so that its first read comes at edge 10.
+10. The next hit is accepted on the edge of the current hit's last table read,
+so the lanes never idle between back-to-back hits. The testbench's latency run
+sees every hit of a conflict-free burst accepted exactly 64 / ``VOTE_LANES``
+cycles after the one before.
 
 Scatter
 -------
@@ -461,30 +469,31 @@ buffer fall outside the figure, because they come after the end-of-event word
 and before the next event's first hit. The workload run prints the figure as
 ``center_cycles_per_hit`` and the lane count as ``vote_lanes``.
 
-The event period is the number of cycles between the acceptance of the first
-hits of two consecutive events. With 8.3 to 9.7 cycles a hit it is about
-200 x 8.3 + 256 = 1,916 to 200 x 9.7 + 256 = 2,196 cycles, or 14.4 to 16.5 us,
-plus the queue drain and the hand-over to the axis stage. This is an estimate.
+The event period is the number of cycles between the last words of two
+consecutive events. The axis stage's figure is the mean number of cycles from
+an event's end-of-event word to its first candidate word, which covers the
+queue drain, the readout and the axis stage.
 
 The plan expected the axis stage to keep pace with the center stage, at about
-7 cycles for each of the 160 pairs of a ring hit and its own candidate. The
-cycle model of the axis stage (``model/scatter_study.py --axis``) does not
-bear that out on the overlap workload. There the hits of the other rings and
-the noise hits also fall in the radius window of a candidate, which gives
-about 350 pairs an event at 5.6 cycles a pair. The axis stage then needs
-2,151 cycles an event on average against the center stage's 1,875, so the
-event period (2,348 cycles in the model) is set by the axis stage, and the
-center stage waits about 460 cycles an event for the hand-over. The center
-figure is not affected, because that wait lies outside it, but the power
-window of the workload holds cycles in which only the axis stage votes. The
-workload run reports the event period and the axis stage's cycles beside the
-center figure.
+7 cycles for each of the 160 pairs of a ring hit and its own candidate. On the
+overlap workload the hits of the other rings and the noise hits also fall in
+the radius window of a candidate, which gives about 350 pairs an event at 5.6
+cycles a pair (cycle model, ``model/scatter_study.py --axis``). With 8 lanes
+the axis stage would then set the event period. With 4 lanes the center stage
+is the slower one, and the axis stage waits for it.
 
-The following figures are to be measured on the RTL:
+=============================  ==========  ==========  ==========================================
+Figure (workload run)          8 lanes     4 lanes     Limit
+=============================  ==========  ==========  ==========================================
+``center_cycles_per_hit``      8.245       16.0        10 with 8 lanes, 20 with 4
+``event_period_cycles``        2,256       3,612
+``axis_cycles``                2,382       2,186
+=============================  ==========  ==========  ==========================================
 
-- ``center_cycles_per_hit`` on the workload, with 8 lanes and with 4
-- the event period on the workload
-- the axis stage's cycles per event
+The 4-lane figures come from the workload run of ``signoff run --only
+design,bench`` at commit a6a8210, and the 8-lane figures from the same run at
+commit 11c4e34, the last with 8 lanes. Both rest on the model's mirror
+geometry.
 
 Clocks, reset and test
 ======================
