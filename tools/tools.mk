@@ -6,6 +6,8 @@ SIGNOFF = signoff
 run_synthesis = $(SYNTHESIS) tools/synth.tcl
 run_layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit
+# heat maps are drawn only with the window system up, here off screen
+run_heat_map = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -no_init -no_splash -threads $(THREADS) -exit
 run_early = $(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early
 
 # equivalence of a layout's netlist with the RTL, in functional mode
@@ -34,3 +36,7 @@ python3 tools/equivalence_job.py --design design.json --netlist $(2)/$(DESIGN_NA
 cd $$(realpath $(2)) && { $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; grep -h 'Verdict' eqcheck.log || tail -20 eqcheck.log; exit $$status; }
 endef
+
+# layout streaming, fill and the kit's rule decks
+STREAMER = klayout
+run_stream = $(STREAMER) -b -r
