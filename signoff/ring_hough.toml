@@ -30,8 +30,52 @@ sdc = ["constraints/ring_hough_capture.sdc"]
 name = "shift"
 sdc = ["constraints/ring_hough_shift.sdc"]
 
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[decks]
+extra_rules = false
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in the test modes every flop takes rst_n directly through the reset bypass, and the tester changes it only while the clock is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "memory-test start from the chip, an asynchronous pin into a two-flop synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes a mux-scan flop after the floorplan, and the chains are stitched by placement"
+
+[[coverage.exclude]]
+module = "rh_axis_stage"
+text = ["default: begin"]
+reason = "the state register holds only the six encoded states, so the default arm of the full case is never taken"
+
+[[coverage.exclude]]
+module = "rh_config"
+text = ["end else if (write) begin"]
+reason = "the staging clock runs only for a configuration write or a flush with the table valid, so an edge with neither comes only from the gate's test enable on scan_en, which functional mode holds low"
+
+[[coverage.exclude]]
+module = "rh_mbist"
+text = ["if (start) begin"]
+reason = "the controller's clock runs only from start to the end of the test, so an idle edge without start comes only from the gate's test enable on scan_en, which functional mode holds low"
+
+[[coverage.exclude]]
+module = "rh_skid"
+text = ["if (spare_valid & accept) begin"]
+reason = "in_ready is registered from a level that already counts the word accepted in the same cycle, so no word is accepted while both entries are full"
