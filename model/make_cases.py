@@ -133,6 +133,13 @@ def forwarding_case():
     case.event(repeat((44, 36), 12))
     case.event([(12, 20), (20, 20)] * 8)
     case.event([(28, 20), (28, 21), (28, 20), (44, 36)] * 5)
+
+    # four points a word in one bank and four different words, so the bank queue fills and the lanes hold
+    table = table_with({8: {k: [(0, 0), (16, 0), (32, 0), (48, 0)] for k in range(8)},
+                        12: {k: [(0, k % 2), (16, k % 2), (32, k % 2), (48, k % 2)] for k in range(8)}})
+    case.send(table_load_words(table))
+    case.event([(17, 3), (17, 3), (18, 5), (17, 3), (20, 1), (19, 12), (17, 3), (21, 7)])
+    case.event([(25, 2), (26, 2), (25, 2), (25, 9), (17, 3), (25, 2), (30, 14), (25, 2), (18, 5), (25, 2)])
     return case
 
 
@@ -274,6 +281,18 @@ def config_case():
     case.send([config_word(LOCUS_DATA, 0, 0x0102)] + [config_word(LOCUS_WRITE, (region << 3) | 3, 0)])
     case.event(inside[9:12] + events[5][:100])
     for k in range(8):
+        word = locus[(region << 3) | k]
+        case.send([config_word(LOCUS_DATA, quarter, (word >> (16 * quarter)) & 0xFFFF) for quarter in range(4)]
+                  + [config_word(LOCUS_WRITE, (region << 3) | k, 0)])
+
+    # single locus writes that wait for the hit ahead of them, with hits right behind
+    words = []
+    for number, (row, column) in enumerate([(44, 20), (45, 27), (43, 17), (46, 30)]):
+        address = (region << 3) | (number % 8)
+        words += [hit_word(row, column), config_word(LOCUS_WRITE, address, 0),
+                  hit_word(row + 1, column - 1), hit_word(row - 1, column + 2)]
+    case.send([hit_word(*hit) for hit in events[5][100:150]] + words + [END_OF_EVENT])
+    for k in range(4):
         word = locus[(region << 3) | k]
         case.send([config_word(LOCUS_DATA, quarter, (word >> (16 * quarter)) & 0xFFFF) for quarter in range(4)]
                   + [config_word(LOCUS_WRITE, (region << 3) | k, 0)])

@@ -197,6 +197,7 @@ module ring_hough_tb;
   // hit stream state
   int          hit_serial = 0;
   longint      hit_log [LOG_DEPTH];
+  longint      last_voting_hit = -1;
 
   // reset and memory test state
   bit          in_reset = 1'b0;
@@ -214,6 +215,10 @@ module ring_hough_tb;
   int          bist_rise_count = 0;
   int          bist_fall_count = 0;
   bit          ready_reported = 1'b0;
+  bit          ready_seen = 1'b0;
+  int          ready_edges = 0;
+  bit          bypass_reset = 1'b0;
+  int          last_bist_edges = 0;
 
   // expected words from the case file
   bit          use_expect = 1'b0;
@@ -516,6 +521,10 @@ module ring_hough_tb;
         hit_log[hit_serial % LOG_DEPTH] = cycle;
         hit_serial++;
         if (table_valid) begin
+          if (last_voting_hit >= 0 && cycle - last_voting_hit < HIT_CYCLES)
+            fail_check($sformatf("voting hit accepted %0d cycles after the one before, at least %0d expected",
+                                 cycle - last_voting_hit, HIT_CYCLES));
+          last_voting_hit = cycle;
           event_voted++;
           if (self_predict || cross_check) vote_center(int'(word[5:0]), int'(word[11:6]));
         end else begin
@@ -541,6 +550,7 @@ module ring_hough_tb;
     event_open = 1'b0;
     events_in_epoch = 0;
     table_valid = 1'b0;
+    last_voting_hit = -1;
     epoch++;
   endfunction
 
@@ -675,13 +685,19 @@ module ring_hough_tb;
       prev_bist_done = 1'b0;
       prev_bist_fail = 1'b0;
       ready_reported = 1'b0;
+      ready_seen = 1'b0;
+      bypass_reset = test_mode;
     end else if (powered) begin
       in_reset = 1'b0;
       if (since_release < 1000000) since_release++;
 
       // hit_ready rules
+      if (hit_ready && !ready_seen) begin
+        ready_seen = 1'b1;
+        ready_edges = since_release;
+      end
       if (hit_ready && !ready_reported) begin
-        if (since_release < FIRST_HIT_AFTER_RESET) begin
+        if (since_release < FIRST_HIT_AFTER_RESET - (bypass_reset ? 2 : 0)) begin
           fail_check($sformatf("hit_ready high %0d edges after rst_n rose, before the clear sweep can have ended",
                                since_release));
           ready_reported = 1'b1;
@@ -751,6 +767,7 @@ module ring_hough_tb;
             if (bist_fail !== 1'b0) fail_check("bist_fail set after a memory test of fault-free memories");
             $display("memory test done at cycle %0d, %0d edges after bist_start rose", cycle,
                      cycle - bist_request_cycle);
+            last_bist_edges = int'(cycle - bist_request_cycle);
             bist_requested = 1'b0;
             bist_taken = 1'b0;
             sweep_end_cycle = cycle + SWEEP_CYCLES;
@@ -1056,9 +1073,12 @@ module ring_hough_tb;
     longint latency;
     longint aim;
     longint words;
+    int normal_edges;
     self_predict = 1'b1;
     power_on_reset();
     load_table_zero();
+    normal_edges = ready_edges;
+    $display("hit_ready first high %0d edges after rst_n rose", normal_edges);
     send_grid_event(6, 2, 2, 9, 1'b1);
     wait_drain();
 
@@ -1129,6 +1149,36 @@ module ring_hough_tb;
     load_table_zero();
     send_grid_event(7, 9, 1, 8, 1'b1);
     wait_drain();
+
+    // reset while the votes of a hit wait in its bank queue, then the same bins again
+    for (int round = 0; round < 3; round++) begin
+      send_grid_event(2, 5, 10, 40, 1'b0);
+      idle(8 + round);
+      hit_valid = 1'b0;
+      apply_reset(3);
+      send_tail_event(1);
+      load_table_zero();
+      send_grid_event(2, 5, 10, 40, 1'b1);
+      wait_drain();
+    end
+
+    // reset bypass: in test_mode the flip-flops take rst_n directly, so the block leaves reset two edges earlier
+    idle(10);
+    test_mode = 1'b1;
+    send_grid_event(4, 12, 40, 9, 1'b0);
+    reset_with_offer("reset in test_mode", 41, 3, 2);
+    test_mode = 1'b0;
+    if (ready_edges != normal_edges - 2)
+      fail_check($sformatf("hit_ready first high %0d edges after rst_n rose in test_mode, expected %0d", ready_edges,
+                           normal_edges - 2));
+    send_tail_event(3);
+    load_table_zero();
+    send_grid_event(5, 3, 30, 10, 1'b1);
+    wait_drain();
+    reset_with_offer("reset after test_mode", 8, 8, 3);
+    if (ready_edges != normal_edges)
+      fail_check($sformatf("hit_ready first high %0d edges after rst_n rose, expected %0d", ready_edges, normal_edges));
+    send_tail_event(2);
     idle(500);
   endtask
 
@@ -1138,6 +1188,7 @@ module ring_hough_tb;
     longint words;
     int rises;
     int falls;
+    int test_edges;
     self_predict = 1'b1;
     power_on_reset();
     load_table_zero();
@@ -1194,6 +1245,7 @@ module ring_hough_tb;
     idle(200);
     pulse_bist();
     wait_bist_done(rises);
+    test_edges = last_bist_edges;
     hit_valid = 1'b1;
     hit_data = hit_word(62, 61);
     send_word(hit_word(62, 61));
@@ -1203,6 +1255,7 @@ module ring_hough_tb;
     if (bist_fall_count != falls + 1) fail_check("second bist_start during a test started another test");
 
     // bist_start held high through a reset starts a test when the reset ends
+    // the synchronizer reads 0 until the block leaves reset, two edges after rst_n rises
     rises = bist_rise_count;
     bist_start = 1'b1;
     apply_reset(3);
@@ -1211,8 +1264,45 @@ module ring_hough_tb;
     hit_valid = 1'b1;
     hit_data = hit_word(5, 60);
     wait_bist_done(rises);
+    if (last_bist_edges != test_edges + 2)
+      fail_check($sformatf("memory test through a reset done %0d edges after rst_n rose, expected %0d", last_bist_edges,
+                           test_edges + 2));
     send_word(hit_word(5, 60));
     send_tail_event(3);
+
+    // a finished event waits behind the last word of the event before it; the request keeps it back
+    load_table_zero();
+    ready_force = 0;
+    words = cand_taken_count;
+    send_grid_event(1, 20, 20, 1, 1'b1);
+    send_grid_event(2, 40, 10, 9, 1'b1);
+    begin_wait("last word offered", 100000);
+    while (!cand_valid) @(negedge clk);
+    end_wait();
+    idle(3000);
+    if (cand_taken_count != words) fail_check("word taken with cand_ready low");
+    rises = bist_rise_count;
+    pulse_bist();
+    idle(40);
+    ready_force = -1;
+    wait_bist_done(rises);
+    if (cand_taken_count != words + 1)
+      fail_check($sformatf("%0d words delivered across the memory test, expected only the offered one",
+                           cand_taken_count - words));
+
+    // held high through a reset in test_mode, where the reset bypasses its synchronizer
+    test_mode = 1'b1;
+    rises = bist_rise_count;
+    bist_start = 1'b1;
+    apply_reset(3);
+    repeat (4) @(negedge clk);
+    bist_start = 1'b0;
+    test_mode = 1'b0;
+    wait_bist_done(rises);
+    if (last_bist_edges != test_edges)
+      fail_check($sformatf("memory test through a reset in test_mode done %0d edges after rst_n rose, expected %0d",
+                           last_bist_edges, test_edges));
+    send_tail_event(2);
   endtask
 
   // run selection
