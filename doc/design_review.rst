@@ -84,7 +84,7 @@ severity, the fix or the reason for none, and the run that covers it.
      - Memory test discards the events in flight and empties the output as a
        reset does, and clears the table-valid bit. Until the table is loaded
        again, hits are accepted but not voted, and their events are flagged.
-     - bist, bist_midtraffic
+     - bist, bist_traffic
    * - R7
      - ``rst_n`` after hit 100 of 200. The concentrator, not reset, sent hits
        101 to 200 and the end-of-event word, which the block took as a whole
@@ -137,7 +137,7 @@ severity, the fix or the reason for none, and the run that covers it.
      - serious
      - The test waits until an event whose first word was offered has
        delivered its last word.
-     - bist_midtraffic
+     - bist_traffic
    * - S4
      - Suppression dropped a real maximum with fewer votes near a kept one,
        and the result depended on the direction of the scan.
@@ -158,7 +158,8 @@ Runs
 ----
 
 The runs named above are these. A testbench run is selected with
-``+test=NAME``.
+``+test=NAME``. Every run also checks the valid/ready protocol of both streams
+and that voting hits are accepted at least 64 / ``VOTE_LANES`` cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +175,9 @@ The runs named above are these. A testbench run is selected with
        activity of the power window
    * - forwarding
      - testbench
-     - votes to the two bins of one word issued one and two cycles apart, and
-       a point with its mirror image in one word
+     - votes to the two bins of one word issued one and two cycles apart, a
+       point with its mirror image in one word, and a locus that fills one
+       bank queue and holds the lanes
    * - saturation
      - testbench
      - bins driven past 255 by single and merged votes, and the clamp report
@@ -189,7 +191,8 @@ The runs named above are these. A testbench run is selected with
        event numbers wrapping at 256
    * - config
      - testbench
-     - configuration words in mid-event, a locus table write among hits,
+     - configuration words in mid-event, a locus table write among hits and
+       one that waits for the hit ahead of it with hits right behind it,
        settings between events, TABLE_VALID after reset and a partial reload
    * - stalls
      - testbench
@@ -205,16 +208,21 @@ The runs named above are these. A testbench run is selected with
        of the table, and settings kept through the test
    * - latency
      - property
-     - a hit's first vote reaches its bank's write port within 10 cycles of
-       acceptance, for the second hit of a burst as well
+     - back-to-back hits, the second of a burst included, are accepted
+       exactly 64 / ``VOTE_LANES`` cycles apart. The 9 edges from acceptance
+       to the first write are inside the block and are not seen at the ports
    * - reset_stages
      - property
      - no port accepts or offers a transfer while the logic behind it is in
-       reset or sweeping
-   * - bist_midtraffic
+       reset or sweeping, a reset at each stage of an event, a reset while a
+       hit's votes wait in a bank queue, and a reset in ``test_mode``, where
+       ``hit_ready`` rises two edges earlier
+   * - bist_traffic
      - property
-     - memory test requested in any cycle of traffic never withdraws an
-       offered word or cuts an event
+     - memory test requested in traffic never withdraws an offered word or
+       cuts an event, a finished event held back behind the offered last
+       word, and ``bist_start`` held through a reset, with and without
+       ``test_mode``
    * - scatter study
      - model
      - cycles a hit for each region's locus against queue depth and enqueue
