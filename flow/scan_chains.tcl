@@ -223,7 +223,8 @@ proc rebuild_tree {root prefix {centre_root 0}} {
       set x [expr {round(double([::tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]]) / [llength $cluster])}]
       set y [expr {round(double([::tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]]) / [llength $cluster])}]
       set name "${prefix}_${level}_[llength $next]"
-      set buffer [new_buffer $master $name $x $y]
+      # a buffer and its net never share a name, which netlist readers refuse
+      set buffer [new_buffer $master "${name}_buffer" $x $y]
       set net [odb::dbNet_create $::block $name]
       [$buffer findITerm X] connect $net
       foreach item $cluster {
