@@ -6,6 +6,9 @@ SIGNOFF = signoff
 run_synthesis = $(SYNTHESIS) tools/synth.tcl
 run_layout = $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit
+# The router adds tracks on the upper layers of an overfull die unless told not to. Kept out, overflow at
+# global routing is overflow for detailed routing too.
+export GLOBAL_ROUTE_OPTIONS = -keep_to_tracks
 # heat maps are drawn only with the window system up, here off screen
 run_heat_map = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -no_init -no_splash -threads $(THREADS) -exit
 run_early = $(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early
