@@ -179,7 +179,7 @@ check-clock: $(CTS_DEF) flow/corners.tcl flow/clock_report.tcl
 	  --insertion $(CLOCK_INSERTION_LIMIT) --skew $(CLOCK_SKEW_LIMIT) --slew $(CLOCK_SLEW_LIMIT)
 
 # routing starts from the clock tree stage
-ROUTE_INPUT_DEF ?= $(BUILD)/cts/$(DESIGN_NAME).def
+ROUTE_INPUT_DEF ?= $(CTS_DEF)
 GLOBAL_ROUTE_DEF = $(BUILD)/global_route/$(DESIGN_NAME).def
 GLOBAL_ROUTE_GUIDE = $(BUILD)/global_route/$(DESIGN_NAME).guide
 DETAIL_ROUTE_DEF = $(BUILD)/detail_route/$(DESIGN_NAME).def
@@ -196,8 +196,8 @@ gds: $(FINAL_GDS)
 
 # global routing and antenna diodes, with a congestion picture; detailed routing waits for zero overflow
 $(BUILD)/global_route/inputs.sha: $(ROUTE_INPUT_DEF) FORCE
-	$(call stamp,$(ROUTE_INPUT_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/global_route.tcl flow/route_layers.tcl flow/congestion_image.tcl \
-	  flow/macros.tcl flow/pins.tcl)
+	$(call stamp,$(ROUTE_INPUT_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) tools/tools.mk flow/global_route.tcl flow/route_layers.tcl \
+	  flow/congestion_image.tcl flow/macros.tcl flow/pins.tcl)
 
 $(GLOBAL_ROUTE_DEF): $(BUILD)/global_route/inputs.sha
 	INPUT_DEF=$(ROUTE_INPUT_DEF) OUTPUT_DEF=$@ GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) REPORT_DIR=$(@D) \
@@ -216,7 +216,8 @@ $(DETAIL_ROUTE_DEF): private THREADS = $(ROUTE_THREADS)
 $(DETAIL_ROUTE_DEF): $(BUILD)/detail_route/inputs.sha
 	INPUT_DEF=$(GLOBAL_ROUTE_DEF) GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) OUTPUT_DEF=$@ REPORT_DIR=$(@D) \
 	  $(run_layout) -log $(@D)/detail_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(@D)/detail_route.log; exit 1; }
-	@grep -h '^router violations\|^antenna\|^wiring' $(@D)/detail_route.log
+	@grep -h '^router violations\|^antenna' $(@D)/detail_route.log
+	@grep -q '^router violations 0$$' $(@D)/detail_route.log && grep -q '^antenna violations 0$$' $(@D)/detail_route.log
 
 # filler cells, the final DEF and its netlist
 $(BUILD)/final/inputs.sha: $(DETAIL_ROUTE_DEF) FORCE
@@ -227,3 +228,58 @@ $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	  $(run_layout) -log $(@D)/final.log flow/final.tcl > /dev/null || { tail -20 $(@D)/final.log; exit 1; }
 
 $(FINAL_NETLIST): $(FINAL_DEF)
+
+include tools/sim.mk
+
+# the final DEF streamed with the kit's cell and SRAM layouts, then metal fill; the front end meets its density unfilled
+STREAM_GDS = $(BUILD)/gds/$(DESIGN_NAME).gds
+STREAM_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+           $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(BUILD)/gds/inputs.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) flow/config.mk flow/stream_gds.py)
+
+$(STREAM_GDS): $(BUILD)/gds/inputs.sha
+	$(run_stream) flow/stream_gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd input_def=$(FINAL_DEF) -rd design=$(DESIGN_NAME) \
+	  -rd output_gds=$@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	@grep -h '^streamed' $(@D)/stream.log
+
+$(BUILD)/final/fill_inputs.sha: $(STREAM_GDS) FORCE
+	$(call stamp,$(STREAM_GDS) flow/fill_gds.py)
+
+$(FINAL_GDS): $(BUILD)/final/fill_inputs.sha
+	$(run_stream) flow/fill_gds.py -rd input_gds=$(STREAM_GDS) -rd design=$(DESIGN_NAME) -rd threads=$(THREADS) -rd output_gds=$@ \
+	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
+	@grep -h '^fill' $(@D)/fill.log
+
+# the kit's density rules, and its main deck without the extra rules, on the filled GDS
+DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density drc ir_drop
+density: $(FINAL_GDS)
+	rm -rf $(BUILD)/density
+	python3 $(DRC_DECK) --path=$(FINAL_GDS) --topcell=$(DESIGN_NAME) --density_only --density_thr=$(THREADS) \
+	  --run_dir=$(BUILD)/density > $(BUILD)/density.log 2>&1; status=$$?; \
+	  grep -h 'Density %' $(BUILD)/density.log | sed 's/.*: //'; python3 scripts/drc_counts.py $(BUILD)/density && exit $$status
+
+drc: $(FINAL_GDS)
+	rm -rf $(BUILD)/drc
+	python3 $(DRC_DECK) --path=$(FINAL_GDS) --topcell=$(DESIGN_NAME) --mp=8 --disable_extra_rules \
+	  --run_dir=$(BUILD)/drc > $(BUILD)/drc.log 2>&1; status=$$?; \
+	  python3 scripts/drc_counts.py $(BUILD)/drc && exit $$status
+
+# static drop at a multiple of the workload's power, fed at the supply pins alone
+IR_DROP_REPORT = $(BUILD)/ir_drop/ir_drop.rpt
+
+$(BUILD)/ir_drop/inputs.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(FUNC_SDC) flow/config.mk flow/ir_drop.tcl)
+
+$(IR_DROP_REPORT): $(BUILD)/ir_drop/inputs.sha
+	INPUT_DEF=$(FINAL_DEF) REPORT=$@ REPORT_DIR=$(@D) \
+	  $(run_layout) -log $(@D)/ir_drop.log flow/ir_drop.tcl > /dev/null || { tail -20 $(@D)/ir_drop.log; exit 1; }
+
+ir_drop: $(IR_DROP_REPORT)
+	python3 scripts/ir_drop.py --report $(IR_DROP_REPORT) --power-mw $(WORKLOAD_POWER_MW) \
+	  --scale $(IR_DROP_POWER_SCALE) --limit-pct $(IR_DROP_LIMIT) --supply $(SUPPLY_VOLTAGE)

@@ -54,12 +54,19 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 
 # routing
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-export ROUTE_MACRO_ROW_ADJUSTMENTS = Metal2 0.1 Metal3 0.3 Metal4 0 Metal5 0.1
+export ROUTE_MACRO_ROW_ADJUSTMENTS = Metal2 0.05 Metal3 0.3 Metal4 0 Metal5 0.1
 export ROUTE_ROW_MARGIN = 50
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export ROUTE_THREADS = 8
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# static drop
+export SUPPLY_VOLTAGE = 1.2
+export IR_DROP_POWER_SCALE = 1.25
+export IR_DROP_LIMIT = 2.0
+# the workload's power comes from sign-off's power run; until then this is the routed design's vectorless figure at default activity
+export WORKLOAD_POWER_MW ?= 150
 
 # scan stitching and the scan enable and reset trees
 export SCAN_BAND = 30

@@ -125,7 +125,8 @@ foreach node $nodes {
   set nets {}
   set offset 0
   foreach {tie level} $ties {
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $tie_masters $level]] "${prefix}_tie_$tie"]
+    # the tie cell and its net never share a name, which netlist readers refuse
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $tie_masters $level]] "${prefix}_tie_${tie}_cell"]
     set net [odb::dbNet_create $block "${prefix}_tie_$tie"]
     [$inst findITerm [dict get $tie_pins $level]] connect $net
     dict set nets $tie $net

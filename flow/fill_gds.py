@@ -1,0 +1,95 @@
+import pya
+
+# GDS layer, keep-out from drawn shapes (um), fill over the macros, then the passes of squares (size, pitch and
+# grid offset in um), largest first. The last passes shift the grid by half a pitch to reach between dense wiring.
+METAL_PASSES = [(3.0, 3.45, (0.0, 0.0)), (1.0, 1.45, (0.0, 0.0)), (1.0, 1.45, (0.725, 0.725)),
+                (1.0, 1.45, (0.725, 0.0)), (1.0, 1.45, (0.0, 0.725))]
+FILLS = {
+    "Metal1": (8, 0.43, False, METAL_PASSES[1:]),
+    "Metal2": (10, 0.43, False, METAL_PASSES),
+    "Metal3": (30, 0.43, False, METAL_PASSES),
+    "Metal4": (50, 0.43, False, METAL_PASSES),
+    "Metal5": (67, 0.43, True, METAL_PASSES),
+    "TopMetal1": (126, 3.2, True, [(5.0, 8.0, (0.0, 0.0))]),
+    "TopMetal2": (134, 3.2, True, [(5.0, 8.0, (0.0, 0.0))]),
+}
+DRAWING = 0
+FILL = 22
+NO_FILL = 23
+EDGE = 2.0
+MACRO_MARGIN = 1.0
+TILE = 200.0
+
+layout = pya.Layout()
+layout.read(input_gds)
+top = layout.cell(design)
+dbu = layout.dbu
+
+
+def microns(value):
+    return int(round(value / dbu))
+
+
+# the macros are the instances with a child hierarchy of their own, the kit's SRAMs
+macros = pya.Region()
+for instance in top.each_inst():
+    cell = instance.cell
+    if cell.child_cells() > 0 and cell.bbox().width() > microns(100.0):
+        macros.insert(instance.bbox())
+macros = macros.sized(microns(MACRO_MARGIN))
+die = pya.Region(top.bbox()).sized(-microns(EDGE))
+
+
+# Each tile is filled with the largest squares first, and what they leave, less the spacing, takes the next.
+class Filler(pya.TileOutputReceiver):
+    def __init__(self, patterns):
+        self.patterns = patterns
+
+    def put(self, ix, iy, tile, region, dbu, clip):
+        for number, (cell, box, pitch, offset) in enumerate(self.patterns):
+            spacing = pitch - box.width()
+            # squares off the first grid keep their spacing from the next tile's squares as well
+            if number > 0:
+                region = region & pya.Region(tile).sized(-spacing)
+            remaining = pya.Region()
+            top.fill_region(region, cell.cell_index(), box, pya.Vector(pitch, 0), pya.Vector(0, pitch),
+                            offset, remaining, pya.Vector(spacing, spacing), None, box)
+            region = remaining
+
+
+for name, (number, keep_out, over_macros, squares) in FILLS.items():
+    target = layout.layer(number, FILL)
+    patterns = []
+    for size, pitch, offset in squares:
+        cell = layout.cell(f"{design}_fill_{name}_{size:g}") or layout.create_cell(f"{design}_fill_{name}_{size:g}")
+        box = pya.Box(0, 0, microns(size), microns(size))
+        if cell.shapes(target).is_empty():
+            cell.shapes(target).insert(box)
+        patterns.append((cell, box, microns(pitch), pya.Point(microns(offset[0]), microns(offset[1]))))
+
+    processor = pya.TilingProcessor()
+    processor.frame = top.bbox().to_dtype(dbu)
+    processor.dbu = dbu
+    processor.tile_size(TILE, TILE)
+    processor.tile_border(keep_out, keep_out)
+    processor.threads = int(threads)
+    # the processor keeps no reference to its input regions, so they are held here until it is done
+    allowed = die if over_macros else die - macros
+    empty = pya.Region()
+    processor.input("allowed", allowed)
+    for purpose, datatype in (("drawn", DRAWING), ("no_fill", NO_FILL)):
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            processor.input(purpose, empty)
+        else:
+            processor.input(purpose, layout, top.cell_index(), index)
+    processor.var("keep_out", microns(keep_out))
+    processor.output("area", Filler(patterns))
+    processor.queue("_output(area, (allowed & _tile) - drawn.sized(keep_out) - no_fill.sized(keep_out))")
+    processor.execute(f"fill {name}")
+
+    filled = pya.Region(top.begin_shapes_rec(target))
+    percent = 100.0 * filled.area() / top.bbox().area()
+    print(f"fill {name}: {filled.count()} squares, {percent:.1f} % of the die")
+
+layout.write(output_gds)

@@ -1,0 +1,40 @@
+read_lef $env(TECH_LEF)
+read_lef $env(SC_LEF)
+foreach lef $env(MACRO_LEFS) {
+  read_lef $lef
+}
+foreach lib $env(TYP_LIB_FILES) {
+  read_liberty $lib
+}
+read_def $env(INPUT_DEF)
+source $env(PLATFORM_DIR)/setRC.tcl
+read_sdc $env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set report [open $env(REPORT) w]
+
+# cell power at the default activity; the verdict scales the drop to the workload's power
+set power [sta::design_power [sta::cmd_scene]]
+puts $report [format "power_mw %.4f" [expr {[lindex $power 3] * 1e3}]]
+
+# each rail is fed only at its supply pins, where the chip's TopMetal2 straps cross the edge
+foreach net_name {VDD VSS} volts [list $env(SUPPLY_VOLTAGE) 0.0] {
+  set sources $env(REPORT_DIR)/$net_name.vsrc
+  set file [open $sources w]
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+      set size [expr {min([$box getDX], [$box getDY]) / double($units)}]
+      puts $file [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
+    }
+  }
+  close $file
+  analyze_power_grid -net $net_name -vsrc $sources -voltage_file $env(REPORT_DIR)/$net_name.voltage.csv \
+    -error_file $env(REPORT_DIR)/$net_name.errors
+  puts $report "voltages_$net_name $env(REPORT_DIR)/$net_name.voltage.csv"
+}
+close $report
