@@ -43,3 +43,7 @@ endef
 # layout streaming, fill and the kit's rule decks
 STREAMER = klayout
 run_stream = $(STREAMER) -b -r
+
+# the whole sign-off of the final layout
+run_signoff = $(SIGNOFF) run signoff/$(DESIGN_NAME).toml
+SIGNOFF_REPORT = build/signoff/$(DESIGN_NAME)/report.json
