@@ -283,3 +283,17 @@ $(IR_DROP_REPORT): $(BUILD)/ir_drop/inputs.sha
 ir_drop: $(IR_DROP_REPORT)
 	python3 scripts/ir_drop.py --report $(IR_DROP_REPORT) --power-mw $(WORKLOAD_POWER_MW) \
 	  --scale $(IR_DROP_POWER_SCALE) --limit-pct $(IR_DROP_LIMIT) --supply $(SUPPLY_VOLTAGE)
+
+# sign-off of the final layout, then the project's own checks of what the command doesn't measure;
+# the static drop is taken at the workload's power from the sign-off report
+SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-spares check-decap ir_drop scan-sim xprop-sim bist-sim
+
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	@status=0; \
+	$(run_signoff) || status=1; \
+	power=$$(python3 scripts/report_figure.py $(SIGNOFF_REPORT) power_mw) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check WORKLOAD_POWER_MW=$${power:-missing} || status=1; \
+	done; \
+	exit $$status
