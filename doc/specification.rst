@@ -546,12 +546,16 @@ load takes 713 x 40 ns = 28.5 us. Until the chains are stitched, the RTL drives
 Floorplan
 =========
 
-The die is fixed from the first synthesis. The cells are estimated at about
-0.62 mm2 and the macros cover 1.04 mm2, so a utilization of 53% over the core needs
-(0.62 + 1.04) / 0.53 = 3.13 mm2. At 1.3:1 wide east-west the core is
-sqrt(3.13 / 1.3) = 1.551 mm high and 1.3 x 1.551 = 2.017 mm wide. With a
-margin of about 7.6 um on every side, in whole sites and rows, the die is
-about 2,032 x 1,566 um.
+The die is derived from the synthesized netlist. The plan estimated 0.62 mm2
+of cells; the synthesized design with 4 lanes has 38,599 cells and 7,978
+registers, and with every flip-flop counted as its scan twin its cells and the
+15 macros cover 1.821 mm2 (0.784 mm2 of cells and 1.037 mm2 of macros). A
+utilization of 53% over the core then needs 1.821 / 0.53 = 3.437 mm2. At
+1.3:1 wide east-west the core is sqrt(3.437 / 1.3) = 1.626 mm high and
+1.3 x 1.626 = 2.114 mm wide, and in whole sites and rows it is
+2,115.84 x 1,625.40 um. With a margin of 7.68 um on every side the die is
+2,131.20 x 1,640.52 um. Synthesis is repeatable, so the same RTL gives the
+same outline, and the outline is frozen with the RTL.
 
 All pins of a macro lie on one long edge, on Metal2. The macros are placed in
 facing pairs, the upper one in R0 with its pins on its lower edge and the
@@ -576,12 +580,12 @@ middle band, south           memory test controller near the test pins
 ===========================  =====================================================================
 
 A histogram pair is 420 um wide and 137 + 60 + 137 = 334 um high, and the
-north row is 4 x 420 + 3 x 40 = 1,800 um long, which leaves about 108 um at
-each end of the 2,017 um core. The south row is
-416.6 + 2 x 702.8 + 2 x 40 = 1,902 um long, and its free 115 um at the west
+north row is 4 x 420 + 3 x 40 = 1,800 um long, which leaves about 158 um at
+each end of the 2,116 um core. The south row is
+416.6 + 2 x 702.8 + 2 x 40 = 1,902 um long, and its free 214 um at the west
 end and its gaps let the test pins in. The replay pair is
 118.8 + 60 + 118.8 = 298 um high and the accumulator pairs 334 um, so the
-middle band is about 1,551 - 2 x 334 = 883 um high. The clock and reset pins
+middle band is about 1,625 - 2 x 334 = 957 um high. The clock and reset pins
 enter through the middle gap of the north row, the hit stream pins at the
 middle band of the west edge and the candidate pins at the middle band of the
 east edge.
