@@ -180,6 +180,8 @@ check-clock: $(CTS_DEF) flow/corners.tcl flow/clock_report.tcl
 
 # routing starts from the clock tree stage
 ROUTE_INPUT_DEF ?= $(CTS_DEF)
+export ROUTE_SETUP_MARGIN ?= 0.1
+export ROUTE_REPAIR_PASSES ?= 10
 GLOBAL_ROUTE_DEF = $(BUILD)/global_route/$(DESIGN_NAME).def
 GLOBAL_ROUTE_GUIDE = $(BUILD)/global_route/$(DESIGN_NAME).guide
 DETAIL_ROUTE_DEF = $(BUILD)/detail_route/$(DESIGN_NAME).def
@@ -197,14 +199,14 @@ gds: $(FINAL_GDS)
 # global routing and antenna diodes, with a congestion picture; detailed routing waits for zero overflow
 $(BUILD)/global_route/inputs.sha: $(ROUTE_INPUT_DEF) FORCE
 	$(call stamp,$(ROUTE_INPUT_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) tools/tools.mk flow/global_route.tcl flow/route_layers.tcl \
-	  flow/congestion_image.tcl flow/macros.tcl flow/pins.tcl)
+	  flow/congestion_image.tcl flow/macros.tcl flow/pins.tcl flow/corners.tcl flow/sram_hold.tcl)
 
 $(GLOBAL_ROUTE_DEF): $(BUILD)/global_route/inputs.sha
-	INPUT_DEF=$(ROUTE_INPUT_DEF) OUTPUT_DEF=$@ GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) REPORT_DIR=$(@D) \
+	INPUT_DEF=$(ROUTE_INPUT_DEF) OUTPUT_DEF=$@ GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) REPORT_DIR=$(@D) CORNERS="$(REPAIR_CORNERS)" \
 	  $(run_layout) -log $(@D)/global_route.log flow/global_route.tcl > /dev/null || { tail -20 $(@D)/global_route.log; exit 1; }
 	INPUT_DEF=$@ IMAGE=$(@D)/congestion.png \
 	  $(run_heat_map) -log $(@D)/congestion_image.log flow/congestion_image.tcl > /dev/null 2>&1 || { tail -20 $(@D)/congestion_image.log; exit 1; }
-	@grep -h '^overflow\|^antenna' $(@D)/global_route.log
+	@grep -h '^routed\|^repaired\|^overflow\|^antenna' $(@D)/global_route.log
 	@grep -q '^overflow 0$$' $(@D)/global_route.log
 
 # detailed routing on the router's own thread count, with antenna repair
@@ -229,20 +231,49 @@ $(FINAL_DEF): $(BUILD)/final/inputs.sha
 
 $(FINAL_NETLIST): $(FINAL_DEF)
 
+# timing repair on the extracted routed design, with the changed nets routed again
+ECO_DEF = $(BUILD)/eco/$(DESIGN_NAME).def
+ECO_NETLIST = $(BUILD)/eco/$(DESIGN_NAME).v
+export ECO_SETUP_MARGIN ?= 0.1
+export ECO_REPAIR_PASSES ?= 10
+
+.PHONY: eco
+eco: $(ECO_DEF) $(ECO_NETLIST)
+
+$(BUILD)/eco/inputs.sha: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/eco/inputs.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(GLOBAL_ROUTE_GUIDE) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/sram_hold.tcl \
+	  flow/extract.tcl flow/eco.tcl)
+
+$(ECO_DEF): private THREADS = $(ROUTE_THREADS)
+$(ECO_DEF): $(BUILD)/eco/inputs.sha
+	INPUT_DEF=$(FINAL_DEF) SPEF=$(@D)/routed.spef REPORT=$(@D)/routed.rpt STEP=routed CORNERS="$(REPAIR_CORNERS)" \
+	  $(run_layout) -log $(@D)/extract_routed.log flow/extract.tcl > /dev/null || { tail -20 $(@D)/extract_routed.log; exit 1; }
+	INPUT_DEF=$(FINAL_DEF) GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) SPEF=$(@D)/routed.spef OUTPUT_DEF=$@ OUTPUT_NETLIST=$(ECO_NETLIST) \
+	  REPORT_DIR=$(@D) CORNERS="$(REPAIR_CORNERS)" \
+	  $(run_layout) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
+	INPUT_DEF=$@ SPEF=$(@D)/eco.spef REPORT=$(@D)/eco.rpt STEP=eco CORNERS="$(REPAIR_CORNERS)" \
+	  $(run_layout) -log $(@D)/extract_eco.log flow/extract.tcl > /dev/null || { tail -20 $(@D)/extract_eco.log; exit 1; }
+	@grep -h '^routed\|^eco' $(@D)/routed.rpt $(@D)/eco.rpt
+	@grep -h '^eco nets\|^router violations\|^antenna' $(@D)/eco.log
+	@grep -q '^router violations 0$$' $(@D)/eco.log && grep -q '^antenna violations 0$$' $(@D)/eco.log
+
+$(ECO_NETLIST): $(ECO_DEF)
+
 include tools/sim.mk
 
-# the final DEF streamed with the kit's cell and SRAM layouts, then metal fill; the front end meets its density unfilled
+# the ECO's DEF streamed with the kit's cell and SRAM layouts, then metal fill; the front end meets its density unfilled
 STREAM_GDS = $(BUILD)/gds/$(DESIGN_NAME).gds
 STREAM_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
            $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-$(BUILD)/gds/inputs.sha: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) flow/config.mk flow/stream_gds.py)
+$(BUILD)/gds/inputs.sha: $(ECO_DEF) FORCE
+	$(call stamp,$(ECO_DEF) flow/config.mk flow/stream_gds.py)
 
 $(STREAM_GDS): $(BUILD)/gds/inputs.sha
 	$(run_stream) flow/stream_gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd input_def=$(FINAL_DEF) -rd design=$(DESIGN_NAME) \
+	  -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd input_def=$(ECO_DEF) -rd design=$(DESIGN_NAME) \
 	  -rd output_gds=$@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	@grep -h '^streamed' $(@D)/stream.log
 
@@ -273,11 +304,11 @@ drc: $(FINAL_GDS)
 # static drop at a multiple of the workload's power, fed at the supply pins alone
 IR_DROP_REPORT = $(BUILD)/ir_drop/ir_drop.rpt
 
-$(BUILD)/ir_drop/inputs.sha: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) $(FUNC_SDC) flow/config.mk flow/ir_drop.tcl)
+$(BUILD)/ir_drop/inputs.sha: $(ECO_DEF) FORCE
+	$(call stamp,$(ECO_DEF) $(FUNC_SDC) flow/config.mk flow/ir_drop.tcl)
 
 $(IR_DROP_REPORT): $(BUILD)/ir_drop/inputs.sha
-	INPUT_DEF=$(FINAL_DEF) REPORT=$@ REPORT_DIR=$(@D) \
+	INPUT_DEF=$(ECO_DEF) REPORT=$@ REPORT_DIR=$(@D) \
 	  $(run_layout) -log $(@D)/ir_drop.log flow/ir_drop.tcl > /dev/null || { tail -20 $(@D)/ir_drop.log; exit 1; }
 
 ir_drop: $(IR_DROP_REPORT)

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/ring_hough/synth/ring_hough.v"
-def = "build/ring_hough/final/ring_hough.def"
+def = "build/ring_hough/eco/ring_hough.def"
 gds = "build/ring_hough/final/ring_hough.gds"
 
 [[macro]]

@@ -1,0 +1,123 @@
+source flow/corners.tcl
+
+read_stage $env(INPUT_DEF)
+read_guides $env(GUIDE_FILE)
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source flow/sram_hold.tcl
+
+set block [ord::get_db_block]
+
+# spare gates and ties have no loads, and repair must not take them out
+set_dont_touch [lmap inst [$block getInsts] {
+  expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+
+proc report_corners {step} {
+  foreach corner $::env(CORNERS) {
+    puts [format "%s %s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $step $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+  puts "$step: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
+}
+
+# parasitics of the routed metal, from a session of its own: extraction here would drop the router's patches
+foreach corner $env(CORNERS) {
+  read_spef -corner $corner $env(SPEF)
+}
+report_corners routed
+
+# every pin of a net, with its cell, place and orientation, to find the nets whose pins the repair changed or moved
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  lsort $pins
+}
+
+# The plain fill cells go, to make room. The decap is a spacer too but stays, so remove_fillers is not used.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# the cells and nets as routed
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# slew, load, setup and hold on the extracted wires; repaired nets are timed by estimate until extracted again
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $env(ECO_SETUP_MARGIN) -max_passes $env(ECO_REPAIR_PASSES)
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_design
+connect_supplies
+
+# Only new and resized cells are legalized: the others are locked around the placer and then freed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved go, and the router lays them again
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "eco nets rerouted $changed"
+global_route -end_incremental -allow_congestion
+
+detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+  -output_drc $env(REPORT_DIR)/route_drc.rpt
+set antennas [check_antennas -report_file $env(REPORT_DIR)/antenna.rpt]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+  repair_antennas $env(ANTENNA_CELL) -ratio_margin $env(ANTENNA_MARGIN)
+  detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+    -output_drc $env(REPORT_DIR)/route_drc.rpt
+  set antennas [check_antennas -report_file $env(REPORT_DIR)/antenna.rpt]
+}
+set report [open $env(REPORT_DIR)/route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "router violations $violations"
+puts "antenna violations $antennas"
+
+filler_placement $env(FILL_CELLS)
+connect_supplies
+check_placement -verbose
+
+write_def $env(OUTPUT_DEF)
+write_verilog $env(OUTPUT_NETLIST)
