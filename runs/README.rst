@@ -11,14 +11,15 @@ Run           Commit    Stage reached    WNS     TNS    Hold    Overflow  DRC   
 ============  ========  ===============  ======  =====  ======  ========  =====  ==========
 place-1       cfe9591   placement        +0.444  0      -0.696  --        --     908,626
 cts-1         2291e65   clock tree       +0.430  0      +0.039  --        --     --
-route-1       9a2ef25   filled GDS       --      --     --      0         0      967,349
+route-1       9a2ef25   filled GDS       --      --     --      0         2,048  967,349
 signoff-1     494d953   sign-off         -5.965  -185.7 -0.396  0         0      882,600
 eco-1         22bcf76   ECO, sign-off    -0.357  -0.85  met     0         0      --
 ============  ========  ===============  ======  =====  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
 slacks are sign-off's, with extracted parasitics, and DRC counts the kit's
-deck's markers. cts-1 uses estimated
+deck's markers; route-1's 2,048 lie inside the kit's 256x64 SRAM layout, which
+sign-off treats as a black box. cts-1 uses estimated
 parasitics and propagated clocks. Both are 8-lane builds; the block has 4
 lanes from commit a6a8210 on. bench-1 records the first testbench and mutant
 runs, which are not layout runs.
