@@ -45,5 +45,5 @@ STREAMER = klayout
 run_stream = $(STREAMER) -b -r
 
 # the whole sign-off of the final layout
-run_signoff = $(SIGNOFF) run signoff/$(DESIGN_NAME).toml
+run_signoff = $(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 SIGNOFF_REPORT = build/signoff/$(DESIGN_NAME)/report.json
