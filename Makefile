@@ -180,8 +180,6 @@ check-clock: $(CTS_DEF) flow/corners.tcl flow/clock_report.tcl
 
 # routing starts from the clock tree stage
 ROUTE_INPUT_DEF ?= $(CTS_DEF)
-export ROUTE_SETUP_MARGIN ?= 0.1
-export ROUTE_REPAIR_PASSES ?= 10
 GLOBAL_ROUTE_DEF = $(BUILD)/global_route/$(DESIGN_NAME).def
 GLOBAL_ROUTE_GUIDE = $(BUILD)/global_route/$(DESIGN_NAME).guide
 DETAIL_ROUTE_DEF = $(BUILD)/detail_route/$(DESIGN_NAME).def
@@ -234,8 +232,6 @@ $(FINAL_NETLIST): $(FINAL_DEF)
 # timing repair on the extracted routed design, with the changed nets routed again
 ECO_DEF = $(BUILD)/eco/$(DESIGN_NAME).def
 ECO_NETLIST = $(BUILD)/eco/$(DESIGN_NAME).v
-export ECO_SETUP_MARGIN ?= 0.1
-export ECO_REPAIR_PASSES ?= 10
 
 .PHONY: eco
 eco: $(ECO_DEF) $(ECO_NETLIST)

@@ -59,6 +59,8 @@ export ROUTE_ROW_MARGIN = 50
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export ROUTE_THREADS = 8
+export ROUTE_SETUP_MARGIN = 0.1
+export ROUTE_REPAIR_PASSES = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # static drop
@@ -98,6 +100,16 @@ export SRAM_HOLD_MARGIN = 0.1
 export CLOCK_INSERTION_LIMIT = 3.0
 export CLOCK_SKEW_LIMIT = 0.6
 export CLOCK_SLEW_LIMIT = 0.150
+
+# repair on the extracted routes
+# the rules' nominal capacitance, scaled at each corner as sign-off takes it
+export SLOW_CAP_SCALE = 1.12
+export FAST_CAP_SCALE = 0.88
+export ECO_SETUP_MARGIN = 0.3
+export ECO_REPAIR_PASSES = 10
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_PIN_BUFFER = sg13g2_buf_4
 
 # decap
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4

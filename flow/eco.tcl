@@ -25,7 +25,7 @@ proc report_corners {step} {
 
 # parasitics of the routed metal, from a session of its own: extraction here would drop the router's patches
 foreach corner $env(CORNERS) {
-  read_spef -corner $corner $env(SPEF)
+  read_spef -corner $corner [file rootname $env(SPEF)]_$corner.spef
 }
 report_corners routed
 
@@ -61,10 +61,24 @@ foreach net [$block getNets] {
 
 # slew, load, setup and hold on the extracted wires; repaired nets are timed by estimate until extracted again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $env(ECO_SLEW_MARGIN) -cap_margin $env(ECO_CAP_MARGIN)
 repair_timing -setup -skip_pin_swap -setup_margin $env(ECO_SETUP_MARGIN) -max_passes $env(ECO_REPAIR_PASSES)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
-repair_design
+repair_design -slew_margin $env(ECO_SLEW_MARGIN) -cap_margin $env(ECO_CAP_MARGIN)
+
+# A block input that is still over its slew limit gets a buffer right in front of it. Such a pin is left
+# by repair_design where its driver comes in one size alone and the wire runs along the block's edge.
+report_check_types -max_slew -violators > $env(REPORT_DIR)/slew.rpt
+set report [open $env(REPORT_DIR)/slew.rpt]
+set violators [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+-\S+ \(VIOLATED\))} [read $report]]
+close $report
+foreach name [lsort -unique $violators] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+    insert_buffer -buffer_cell $env(ECO_PIN_BUFFER) -load_pins [list $pin]
+    puts "buffered block pin $name"
+  }
+}
 connect_supplies
 
 # Only new and resized cells are legalized: the others are locked around the placer and then freed again.

@@ -6,12 +6,36 @@ read_sdc $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source flow/sram_hold.tcl
 
+# The rules are nominal, so each corner gets a copy of the extraction with its capacitance scaled,
+# the late corner up and the early one down, as sign-off reads them.
+proc write_scaled_spef {source target scale} {
+  set input [open $source]
+  set output [open $target w]
+  set in_caps 0
+  while {[gets $input line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set fields [split $line]
+      set line [join [lreplace $fields end end [format %.6g [expr {[lindex $fields end] * $scale}]]]]
+    } elseif {[string match {\**} $line]} {
+      set in_caps [string equal $line *CAP]
+    } elseif {$in_caps && $line ne ""} {
+      set fields [split $line]
+      set line [join [lreplace $fields end end [format %.6g [expr {[lindex $fields end] * $scale}]]]]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
 # parasitics of the routed metal at the platform's rules, one extraction for both corners
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $env(SPEF)
 foreach corner $env(CORNERS) {
-  read_spef -corner $corner $env(SPEF)
+  set spef [file rootname $env(SPEF)]_$corner.spef
+  write_scaled_spef $env(SPEF) $spef $env([string toupper $corner]_CAP_SCALE)
+  read_spef -corner $corner $spef
 }
 
 set report [open $env(REPORT) w]
