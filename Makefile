@@ -321,6 +321,6 @@ signoff: $(FINAL_GDS)
 	$(run_signoff) || status=1; \
 	power=$$(python3 scripts/report_figure.py $(SIGNOFF_REPORT) power_mw) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check WORKLOAD_POWER_MW=$${power:-missing} || status=1; \
+	  $(MAKE) --no-print-directory $$check NETLIST_STAGE=eco WORKLOAD_POWER_MW=$${power:-missing} || status=1; \
 	done; \
 	exit $$status

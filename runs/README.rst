@@ -14,6 +14,7 @@ cts-1         2291e65   clock tree       +0.430  0      +0.039  --        --    
 route-1       9a2ef25   filled GDS       --      --     --      0         2,048  967,349
 signoff-1     494d953   sign-off         -5.965  -185.7 -0.396  0         0      882,600
 eco-1         22bcf76   ECO, sign-off    -0.357  -0.85  met     0         0      --
+signoff-2     6723043   sign-off         +0.078  0      +0.044  0         0      908,566
 ============  ========  ===============  ======  =====  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
