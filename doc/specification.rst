@@ -537,11 +537,10 @@ Every flip-flop is a mux-scan flip-flop with asynchronous reset. The flip-flops
 are stitched into eight chains of equal length, by placement, after the first
 global placement, between ``scan_in`` and ``scan_out`` on the south edge. The
 SRAMs are not on the chains, since memory test covers them, but the fail map
-is. With about 5,700 flip-flops a chain is about 5,700 / 8 = 713 long, and one
-load takes 713 x 40 ns = 28.5 us. Until the chains are stitched, the RTL drives
-``scan_out`` with 0. The following figures are to be measured:
-
-- flip-flops after synthesis and the length of each chain
+is. The synthesized design has 7,978 flip-flops, so the chains hold 997 or
+998 flip-flops each, and one load takes 998 x 40 ns = 39.9 us. Until the chains
+are stitched, the RTL drives ``scan_out`` with 0. The scan shift simulation of
+run signoff-2 shifts a pattern through all eight chains of the final netlist.
 
 Floorplan
 =========
@@ -604,11 +603,10 @@ Decap fills at least half of the empty row sites outside the SRAM channels and
 is placed before detailed routing. The core outside the macros is about
 3.13 - 1.04 = 2.09 mm2, the channels take about 0.21 mm2, and the cells about
 0.6 mm2, so about 1.3 mm2 of row sites is empty and at least 0.65 mm2 of it
-takes decap. These are estimates. The following figures are to be measured:
-
-- cell count and cell area after synthesis, the die and the utilization
-- spare groups placed and the largest distance from a cell to its group
-- the decap share of the empty row sites outside the channels
+takes decap. In run signoff-2, 104 spare groups are placed (99 on an 11 x 9
+grid and 5 more for cells out of reach), the farthest cell lies 135.6 um from a
+group, and decap fills 0.80 mm2 of the 1.33 mm2 of empty row sites outside the
+seven channels, 60.0%.
 
 Power
 =====
@@ -630,10 +628,11 @@ workload. A static drop is linear in current, so the limit at the workload's
 own power is 2% / 1.25 = 1.6%, which is 19.2 mV at the nominal 1.2 V. The
 drop is analyzed with the activity of the workload's power window. A first
 estimate of the drop is 4 to 15 mV at 1.25 times the power, against 24 mV.
-The following figures are to be measured:
-
-- the workload's power
-- the largest static drop on VDD and on VSS
+In run signoff-2 the workload's power window draws 68.1 mW (21.6 mW of it in
+the macros and 13.7 mW in the clock). Sign-off's static drop at that power is
+0.68%, and the project's own analysis at 1.25 x 68.1 = 85.1 mW gives 16.7 mV
+(1.39%) on VDD and 16.1 mV (1.34%) on VSS, with the worst points in the middle
+band near (1,258, 624) and (1,377, 597) um.
 
 Timing budgets
 ==============
@@ -687,15 +686,24 @@ are bounded to half a period, and hold is not checked on them.
 
 The clock insertion delay is at most 3.0 ns and the skew at most 0.6 ns. Both
 engines and the concentrator are built to these figures, so that the top
-balances them without delay cells. The tree drives about 5,700 flip-flops,
-four clock gates and 54 macro clock pins on 15 leaf nets, from the middle of
-the north edge across a core of 2.0 x 1.55 mm. A tree of 2.3 to 2.8 ns is
-expected, an estimate that leaves 0.2 to 0.7 ns. The following figures are to
-be measured:
+balances them without delay cells. The tree drives 7,978 flip-flops, six
+clock gates, the 104 spare flip-flops and 54 macro clock pins, from the middle
+of the north edge across a core of 2.1 x 1.6 mm.
 
-- clock insertion delay and skew at every corner
-- setup and hold slack of the SRAM read paths and the read-increment-write
-  loops at the slow corner after placement
+=========  ==================  ==========
+Corner     Insertion (ns)      Skew (ns)
+=========  ==================  ==========
+slow       2.246 to 2.507      0.261
+typical    1.455 to 1.654      0.199
+fast       1.019 to 1.186      0.167
+=========  ==================  ==========
+
+These figures come from the project's clock check over every register and
+macro clock pin in run signoff-2. In the same run sign-off's setup slack is
++0.078 ns at the slow corner and its hold slack +0.044 ns at the fast corner,
+after the ECO stage; the worst setup paths before the ECO ran from SRAM read
+data that the placer had put on the far side of its macro (runs signoff-1 and
+eco-1).
 
 Sizes and margins
 =================
