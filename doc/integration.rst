@@ -58,8 +58,10 @@ Clock
 The insertion delay from the ``clk`` pin to every clock pin of a register or
 a macro is at most 3.0 ns, and the skew among them at most 0.6 ns, at every
 corner. Both engines and the concentrator are built to these figures, so that
-the top balances them without delay cells. The insertion delay reached is
-given in the Liberty view and in the README's table of results.
+the top balances them without delay cells. In run signoff-2 the insertion
+delay is 2.246 to 2.507 ns at the slow corner, 1.455 to 1.654 ns at the
+typical and 1.019 to 1.186 ns at the fast corner, measured over every register
+and macro clock pin.
 
 Reset
 -----
@@ -140,8 +142,11 @@ fitter must not rely on the bit reading 0.
 Hand-off views
 --------------
 
-The views are built by make from a clean checkout (``make handoff``), from the
-database after the metal-only change.
+The views are to be built by make from a clean checkout, from the database
+after the metal-only change. That target and the metal-only change are not
+built yet. Today the flow writes the filled GDS, the gate-level netlist and
+the DEF of the ECO database, and sign-off extracts the SPEF of each corner;
+the LEF abstract and the Liberty timing model are open.
 
 =========  ===============================================================
 View       Content
