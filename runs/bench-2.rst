@@ -40,4 +40,4 @@ axis vote refill of an empty offset stage   it costs at most a cycle and loses n
                                             figure fixes the axis stage's timing to the cycle
 ==========================================  =====================================================
 
-Commit of these figures: a120312 and the whole run signoff-2.
+The figures come from the bench at commit e9e0e73 and the whole run signoff-2.
