@@ -75,3 +75,9 @@ load_ff = 10.0
 figure = "center_stage_load"
 value = "bench_center_cycles_per_hit * bench_vote_lanes / 64"
 max = 1.25
+
+# outline at RTL freeze: 53% starting utilization over the core at 1.3:1, 2,131.20 x 1,640.52 um
+[[goal]]
+figure = "die_area_um2"
+min = 3.49e6
+max = 3.50e6
