@@ -141,7 +141,8 @@ Candidate words
 =========  ==============  ===========================================================
 Bits       Field           Meaning
 =========  ==============  ===========================================================
-63         reserved        reads 0
+63         saturated       an add of the event clamped at 255 (section *Saturation flag*);
+                           reads 0 before the metal-only change
 62         last            last word of its event
 61         empty           the event has no candidate; the candidate fields read 0
 60         partial         first event after a reset or memory test
@@ -167,6 +168,38 @@ after each reset and after each memory test. The flags ``partial``,
 ``overflow``, ``no_table``, the event number and ``hits`` are equal in every
 word of one event.
 
+Saturation flag
+---------------
+
+Bit 63 is driven by the metal-only change that follows RTL freeze. Before it,
+bit 63 reads 0 in every word.
+
+Bit 63 is set in every word of an event, the single empty word included, when
+any add of that event clamps. An add is the write of a vote operation to a
+histogram bank in the center stage or to an accumulator bank in the axis
+stage. It clamps when a counter byte plus that byte's increment exceeds 255,
+so that the counter holds 255 and at least one vote is lost. The increment is
+the merged one of the operation: several votes merged into one operation
+count as one add of their sum. A counter that reaches exactly 255 does not
+clamp. A byte whose increment is 0 never clamps, even at 255.
+
+Only the votes of the event's own hits count: the point and mirror votes of
+its hits in the center stage, and the votes of its hit and candidate pairs in
+the axis stage. Take operations never count, so the clear sweep, the peak
+finder's readout and the argmax's readout can't set the flag. A hit that casts
+no vote (accepted while the table was not valid, or beyond the 256th hit of
+the event in the axis stage) contributes no add.
+
+The flag of an event collects the clamps of its center vote and of its axis
+vote, although the two stages work on different events at the same time.
+Neither a clamp of the event before nor one of the event after ever sets it,
+and back-pressure on ``cand_ready`` never moves a flag from one word to
+another. All words of an event therefore carry the same value of bit 63.
+
+Reset and memory test clear the flag with the events in flight. The first
+event after either carries the flag only for clamps of its own adds after the
+reset or test, and is flagged ``partial`` as usual.
+
 Requests that meet
 ------------------
 
@@ -189,6 +222,8 @@ Replay buffers                                         an event's hits go into t
                                                        lost
 ``bist_start`` during traffic                          see *Memory test* below
 ``rst_n`` alone in mid-event                           see *Reset* below
+Merged votes that take a counter to exactly 255        no clamp, bit 63 stays clear; to 256 or more, the
+                                                       counter holds 255 and bit 63 is set
 =====================================================  ==========================================================
 
 Reset
