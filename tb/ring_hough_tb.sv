@@ -831,11 +831,18 @@ module ring_hough_tb;
     wait_bist_done(rises);
   endtask
 
-  // the clock runs before the power-on reset, so that the reset reaches flip-flops on gated clocks as an edge
+  // The power-on reset must reach flip-flops on gated clocks as an edge, which a two-state start of the reset
+  // synchronizer can hide, so it falls before the first clock edge through the test_mode bypass.
+  // No clock edge then meets unreset registers, whose unknown state fails assertions in a four-state simulator.
   task automatic power_on_reset();
     rst_n = 1'b1;
-    repeat (3) @(negedge clk);
-    apply_reset(8);
+    test_mode = 1'b1;
+    #0.001;
+    rst_n = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
   endtask
 
   // stimulus and expected words from the case files
