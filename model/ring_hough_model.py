@@ -96,10 +96,16 @@ def center_votes(table, row, column):
     return votes
 
 
+# Votes are counted one at a time. One that meets a bin at 255 is lost exactly when the bin's total
+# passes 255, which is also when one of the block's merged adds clamps, however the votes were merged.
 def add_center_votes(histogram, table, row, column):
+    clamped = False
     for y, x in center_votes(table, row, column):
         if histogram[y][x] < 255:
             histogram[y][x] += 1
+        else:
+            clamped = True
+    return clamped
 
 
 # peak finder
@@ -191,12 +197,23 @@ def pair_votes(settings, hit, candidate):
     return bins
 
 
-def axis_result(settings, hits, candidate):
+def accumulate_axes(settings, hits, candidate):
     accumulator = [[[0] * 16 for _ in range(8)] for _ in range(4)]
+    clamped = False
     for hit in hits:
         for j, o, l in pair_votes(settings, hit, candidate):
             if accumulator[j][l][o] < 255:
                 accumulator[j][l][o] += 1
+            else:
+                clamped = True
+    return accumulator, clamped
+
+
+def axis_result(settings, hits, candidate):
+    return best_axis_bin(accumulate_axes(settings, hits, candidate)[0])
+
+
+def best_axis_bin(accumulator):
     best = (0, 0, 0, 0)
     for j in range(4):
         for l in range(8):
@@ -209,16 +226,16 @@ def axis_result(settings, hits, candidate):
 # candidate words
 
 def candidate_word(last, empty, partial, overflow, no_table, index, event, row, column,
-                   center, orientation, ratio, length, axis, hits):
-    return ((last << 62) | (empty << 61) | (partial << 60) | (overflow << 59) | (no_table << 58)
-            | (index << 55) | ((event & 0xFF) << 47) | (row << 41) | (column << 35)
+                   center, orientation, ratio, length, axis, hits, saturated=0):
+    return ((saturated << 63) | (last << 62) | (empty << 61) | (partial << 60) | (overflow << 59)
+            | (no_table << 58) | (index << 55) | ((event & 0xFF) << 47) | (row << 41) | (column << 35)
             | (center << 27) | (orientation << 23) | (ratio << 21) | (length << 18)
             | (axis << 10) | min(hits, HIT_COUNT_MAX))
 
 
 def decode_word(word):
     fields = (
-        ("reserved", 63, 1), ("last", 62, 1), ("empty", 61, 1), ("partial", 60, 1),
+        ("saturated", 63, 1), ("last", 62, 1), ("empty", 61, 1), ("partial", 60, 1),
         ("overflow", 59, 1), ("no_table", 58, 1), ("index", 55, 3), ("event", 47, 8),
         ("row", 41, 6), ("column", 35, 6), ("center_votes", 27, 8), ("orientation", 23, 4),
         ("ratio", 21, 2), ("length", 18, 3), ("axis_votes", 10, 8), ("hits", 0, 10),
@@ -227,10 +244,13 @@ def decode_word(word):
 
 
 class Event:
-    def __init__(self, number, partial, settings):
+    def __init__(self, number, partial, settings, saturation_flag=False):
         self.number = number
         self.partial = partial
         self.settings = settings
+        self.saturation_flag = saturation_flag
+        self.center_clamped = False
+        self.axis_clamped = False
         self.hits = 0
         self.no_table = False
         self.replay = []
@@ -240,16 +260,22 @@ class Event:
 
     def words(self):
         self.candidates = find_candidates(self.histogram, self.settings.peak_threshold)
+        accumulators = []
+        for candidate in self.candidates:
+            accumulator, clamped = accumulate_axes(self.settings, self.replay, candidate)
+            accumulators.append(accumulator)
+            self.axis_clamped |= clamped
         overflow = int(self.hits > REPLAY_DEPTH)
+        saturated = int(self.saturation_flag and (self.center_clamped or self.axis_clamped))
         flags = dict(partial=int(self.partial), overflow=overflow, no_table=int(self.no_table),
-                     event=self.number, hits=self.hits)
+                     event=self.number, hits=self.hits, saturated=saturated)
         if not self.candidates:
             return [candidate_word(1, 1, index=0, row=0, column=0, center=0, orientation=0, ratio=0,
                                    length=0, axis=0, **flags)]
         words = []
         self.results = []
         for index, candidate in enumerate(self.candidates):
-            j, l, o, votes = axis_result(self.settings, self.replay, candidate)
+            j, l, o, votes = best_axis_bin(accumulators[index])
             self.results.append((j, l, o, votes))
             last = int(index == len(self.candidates) - 1)
             words.append(candidate_word(last, 0, index=index, row=candidate[0], column=candidate[1],
@@ -259,7 +285,8 @@ class Event:
 
 
 class RingHough:
-    def __init__(self):
+    def __init__(self, saturation_flag=False):
+        self.saturation_flag = saturation_flag
         self.table = [None] * 256
         self.events = []
         self.reset()
@@ -284,7 +311,8 @@ class RingHough:
 
     def begin_event(self):
         if self.current is None:
-            self.current = Event(self.event_number, self.partial, copy.deepcopy(self.staging))
+            self.current = Event(self.event_number, self.partial, copy.deepcopy(self.staging),
+                                 self.saturation_flag)
             self.event_number = (self.event_number + 1) & 0xFF
             self.partial = False
         return self.current
@@ -299,7 +327,7 @@ class RingHough:
             if len(event.replay) < REPLAY_DEPTH:
                 event.replay.append((row, column))
             if self.table_valid:
-                add_center_votes(event.histogram, self.table, row, column)
+                event.center_clamped |= add_center_votes(event.histogram, self.table, row, column)
             else:
                 event.no_table = True
             return []
@@ -336,9 +364,9 @@ class RingHough:
             self.table_valid = bool(data & 1)
 
 
-def run(stream):
+def run(stream, saturation_flag=False):
     """expected candidate words for a stream of hit-stream words and markers"""
-    block = RingHough()
+    block = RingHough(saturation_flag)
     expected = []
     for item in stream:
         if item == DRAIN:

@@ -165,3 +165,96 @@ def test_settings_words_decode():
     words = geometry.workload_settings_words()
     assert words[1] == config_word(RADIUS_WINDOW, 0, (geometry.WORKLOAD_RADIUS_HIGH << 8) | geometry.WORKLOAD_RADIUS_LOW)
     assert sum(1 for word in words if (word >> 24) & 0x3F == AXIS_TABLE) == 64
+
+
+# saturation flag
+
+ON_HIT = [pack_word([(0, 0)] * 4)] * 256
+
+
+def flag_stream(table, *events, settings=()):
+    stream = [RESET] + table_load_words(table) + [config_word(TABLE_VALID, 0, 1)] + list(settings)
+    for hits in events:
+        stream += [hit_word(row, column) for row, column in hits] + [END_OF_EVENT]
+    return stream
+
+
+def saturated(words):
+    return [word >> 63 for word in words]
+
+
+def test_flag_is_off_by_default():
+    stream = flag_stream(ON_HIT, [(5, 5)] * 5)
+    assert saturated(run(stream)[0]) == [0]
+    assert saturated(run(stream, saturation_flag=True)[0]) == [1]
+
+
+def test_center_votes_to_exactly_255_do_not_clamp():
+    # eight a hit, merged four at a time in the block, and one a hit from the point three columns away
+    table = [OFF_PLANE] * 256
+    table[28 << 3] = pack_word([(0, 0)] * 4)
+    table[29 << 3] = pack_word([(-3, 0)] + [(127, 0)] * 3)
+    merged, single, neighbour = (60, 13), (60, 16), (60, 5)
+    events = ([merged] * 30 + [single] * 7 + [merged] + [neighbour] * 2,
+              [merged] * 30 + [single] * 8 + [merged],
+              [merged] * 30 + [single] * 5 + [merged] * 2)
+    expected, block = run(flag_stream(table, *events, settings=[config_word(PEAK_THRESHOLD, 0, 100)]),
+                          saturation_flag=True)
+    assert [event.histogram[60][13] for event in block.events] == [255, 255, 255]
+    assert saturated(expected) == [0, 1, 1]
+
+
+def test_axis_votes_to_exactly_255_do_not_clamp():
+    table = [pack_word([(8, 0)] + [(127, 0)] * 3) if k % 8 == 0 else OFF_PLANE for k in range(256)]
+    places = [(24, 24), (24, 40), (25, 40), (23, 24)]
+    hits = [places[n % 4] for n in range(256)]
+    settings = [config_word(PEAK_THRESHOLD, 0, 100), config_word(LENGTH_BASE, 0, 40)]
+    expected, block = run(flag_stream(table, hits[:255], hits, hits + [(40, 40)] * 10, settings=settings),
+                          saturation_flag=True)
+    assert [decode_word(word)["axis_votes"] for word in expected] == [255, 255, 255]
+    assert [(event.center_clamped, event.axis_clamped) for event in block.events] == [
+        (False, False), (False, True), (False, True)]
+    assert saturated(expected) == [0, 1, 1]
+
+
+def test_hits_past_256_clamp_in_the_center_stage_only():
+    spread = [(row, column) for row in range(0, 64, 4) for column in range(0, 64, 4)]
+    expected, block = run(flag_stream(ON_HIT, spread + [(5, 5)] * 4, settings=[config_word(PEAK_THRESHOLD, 0, 100)]),
+                          saturation_flag=True)
+    event = block.events[0]
+    assert (len(event.replay), event.center_clamped, event.axis_clamped) == (256, True, False)
+    assert [(decode_word(word)["center_votes"], word >> 63) for word in expected] == [(255, 1)]
+
+
+def test_flag_in_every_word_and_in_the_empty_word():
+    events = ([(5, 5)] * 4 + [(10, 30)] * 2, [(5, 5)] * 3 + [(10, 30)] * 2)
+    expected, _ = run(flag_stream(ON_HIT, *events), saturation_flag=True)
+    assert saturated(expected) == [1, 1, 0, 0]
+    expected, _ = run(flag_stream(ON_HIT, [(5, 5)] * 4, [], settings=[config_word(PEAK_THRESHOLD, 0, 255)]),
+                      saturation_flag=True)
+    assert [(decode_word(word)["empty"], word >> 63) for word in expected] == [(1, 1), (1, 0)]
+
+
+def test_takes_and_the_events_around_a_clamp_do_not_set_the_flag():
+    # the readout of a bin at 255 is a take, so the next event starts from 0 and stays clear
+    expected, _ = run(flag_stream(ON_HIT, [(5, 5)] * 3, [(5, 5)] * 5, [(5, 5)] * 3, [(5, 5)] * 3),
+                      saturation_flag=True)
+    assert saturated(expected) == [0, 1, 0, 0]
+
+
+def test_hits_without_table_cast_no_vote_and_no_clamp():
+    stream = [RESET] + table_load_words(ON_HIT) + [hit_word(5, 5)] * 6 + [config_word(TABLE_VALID, 0, 1)]
+    stream += [hit_word(5, 5)] * 3 + [END_OF_EVENT]
+    expected, _ = run(stream, saturation_flag=True)
+    assert (decode_word(expected[0])["no_table"], expected[0] >> 63) == (1, 0)
+
+
+def test_first_event_after_reset_or_memory_test_counts_only_its_own_adds():
+    reload = table_load_words(ON_HIT) + [config_word(TABLE_VALID, 0, 1)]
+    for marker in (RESET, MEMORY_TEST):
+        for after, flag in ((2, 0), (4, 1)):
+            stream = flag_stream(ON_HIT, [(5, 5)] * 3) + [DRAIN] + [hit_word(5, 5)] * 5 + [marker] + reload
+            stream += [hit_word(5, 5)] * after + [END_OF_EVENT]
+            expected, _ = run(stream, saturation_flag=True)
+            words = [decode_word(word) for word in expected]
+            assert [(w["partial"], w["saturated"]) for w in words] == [(1, 0), (1, flag)]
