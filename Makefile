@@ -257,6 +257,7 @@ $(ECO_DEF): $(BUILD)/eco/inputs.sha
 $(ECO_NETLIST): $(ECO_DEF)
 
 include tools/sim.mk
+include eco/eco.mk
 
 # the ECO's DEF streamed with the kit's cell and SRAM layouts, then metal fill; the front end meets its density unfilled
 STREAM_GDS = $(BUILD)/gds/$(DESIGN_NAME).gds
