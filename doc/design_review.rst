@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against its requirements before any design work, in
 ordinary operation, at its limits, through errors and mode changes, and in its
 budgets. Every finding came with a case that fails, and the plan was fixed.
-Findings R1 to R10 concern the plan as first written, and S1 to S4 the plan
-after those fixes. The table lists each finding with its failing case, its
+Findings R1 to R10 concern the plan as first written, S1 to S4 the plan
+after those fixes, and E1 to E5 the metal-only change of the saturation flag,
+which was reviewed in the same way before it was built. The table lists each finding with its failing case, its
 severity, the fix or the reason for none, and the run that covers it.
 
 .. list-table::
@@ -146,6 +147,60 @@ severity, the fix or the reason for none, and the run that covers it.
        bins of it, is dropped. Maxima with different votes never suppress
        each other.
      - peaks, with a pair of 60 and 50 votes in both orders
+   * - E1
+     - The center part of the flag was to be cleared when the next event's
+       first word is accepted. That word can be accepted during the peak
+       readout of event n, about 256 cycles before the axis stage takes
+       record n, so n's words lose the flag and a clamp still in flight
+       flags event n + 1.
+     - serious
+     - At the end of the readout the center part is copied into a flip-flop
+       held with the candidates and cleared on the same edge. The copy goes
+       with the event record.
+     - saturation (patched bench), a clamp in an event's last votes with the
+       next event offered back to back. The frozen handshake keeps
+       ``hit_ready`` low from the end-of-event word until 2 to 3 edges after
+       the readout ends, so the next first word is never accepted inside the
+       readout and the ports can't show the fault that E1 describes.
+   * - E2
+     - One register for bit 63 at the output lets a word waiting in the
+       output buffer's second entry take the live flag when it moves up.
+       Under back-pressure a one-word event shows the next event's flag and
+       loses its own axis clamp.
+     - serious
+     - Each word takes the flag when it is issued, and bit 63 travels with
+       its word through both entries of the output buffer on the frozen
+       select.
+     - saturation (patched bench), one-word and empty events under
+       back-pressure, and two-word events whose last word waits in the second
+       entry with ``cand_ready`` held low. A one-word event never waits in the
+       second entry, because a new event's first word enters only an empty
+       buffer, so only the two-word phases catch a live-flag output.
+   * - E3
+     - Flip-flops of the change left off the scan chains have an
+       uncontrolled state after a shift, bit 63 must then be masked in every
+       capture, and no fault on the new gates can be observed.
+     - serious
+     - The new flip-flops are spare scan flip-flops and join the chains by
+       metal, so that the eight chains still differ by one flip-flop at most.
+     - scan shift simulation on the netlist of the change
+   * - E4
+     - The spare flip-flop beside each bank is the only one inside its SRAM
+       channel. Taking them empties the channels' groups, which alone are
+       within 150 um of the cells in the channel middles, and the spare reach
+       fails after the change.
+     - serious
+     - Each facing pair's clamps are ORed into one flip-flop at the channel
+       mouth, where groups overlap, and the spares are chosen with the reach
+       check run on the unused cells only.
+     - spare check of the changed layout, unused cells only
+   * - E5
+     - A tap on a saturation net is a wire of up to 150 um, about 20 fF, not
+       one gate input, on a one-cycle read-increment-write loop.
+     - minor
+     - Each tap is budgeted as wire and pin, and every loop's slack is
+       measured before and after the change on extracted routes.
+     - loop margins of the closed and the changed layouts (``make margins``)
 
 The review also recomputed the following and found them sound: the macro
 area of 1.037 mm2 and the die for 53% utilization, the north and south macro
