@@ -169,14 +169,46 @@ check-spares: $(CTS_DEF)
 check-decap: $(CTS_DEF)
 	python3 scripts/check_decap.py --def $(CTS_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
-# insertion delay and skew at every corner, from the tree's own delays
-check-clock: $(CTS_DEF) flow/corners.tcl flow/clock_report.tcl
-	for corner in $(CLOCK_CORNERS); do \
-	  CORNERS=$$corner INPUT_DEF=$(CTS_DEF) REPORT=$(BUILD)/cts/clock_$$corner.txt \
-	    $(run_layout) -log $(BUILD)/cts/clock_$$corner.log flow/clock_report.tcl > /dev/null || { tail -20 $(BUILD)/cts/clock_$$corner.log; exit 1; }; \
-	done
-	python3 scripts/check_clock.py $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(BUILD)/cts/clock_$(corner).txt) \
+# insertion delay, skew and slew at every clock pin of the final database, in every mode and at every corner,
+# on the extracted routes
+CLOCK_DEF ?= $(ECO_DEF)
+CLOCK_SPEF_slow ?= $(BUILD)/eco/eco_slow.spef
+CLOCK_SPEF_fast ?= $(BUILD)/eco/eco_fast.spef
+CLOCK_SPEF_typ ?= $(BUILD)/eco/eco.spef
+CLOCK_REPORTS = $(BUILD)/clock
+CLOCK_MODES = func capture shift
+
+check-clock: $(CLOCK_DEF) flow/corners.tcl flow/clock_report.tcl
+	@mkdir -p $(CLOCK_REPORTS)
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  spef=CLOCK_SPEF_$$corner; \
+	  CORNERS=$$corner INPUT_DEF=$(CLOCK_DEF) SDC=constraints/$(DESIGN_NAME)_$$mode.sdc REPORT=$(CLOCK_REPORTS)/$${mode}_$$corner.txt \
+	    SPEF=$$($(MAKE) -s --no-print-directory print-$$spef) \
+	    $(run_layout) -log $(CLOCK_REPORTS)/$${mode}_$$corner.log flow/clock_report.tcl > /dev/null \
+	    || { tail -20 $(CLOCK_REPORTS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/check_clock.py $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(mode)/$(corner)=$(CLOCK_REPORTS)/$(mode)_$(corner).txt)) \
 	  --insertion $(CLOCK_INSERTION_LIMIT) --skew $(CLOCK_SKEW_LIMIT) --slew $(CLOCK_SLEW_LIMIT)
+
+print-%:
+	@echo $($*)
+
+# worst setup and hold path of each class (read-increment-write loops, SRAM reads, ports, reset and test) in
+# every mode at the slow and fast corners, on the extracted routes of the final database
+MARGIN_CORNERS = slow fast
+
+.PHONY: margins
+margins: $(CLOCK_DEF) flow/corners.tcl flow/report_margins.tcl
+	@mkdir -p $(BUILD)/margins
+	for mode in $(CLOCK_MODES); do for corner in $(MARGIN_CORNERS); do \
+	  spef=CLOCK_SPEF_$$corner; \
+	  CORNERS=$$corner MODE=$$mode INPUT_DEF=$(CLOCK_DEF) SDC=constraints/$(DESIGN_NAME)_$$mode.sdc \
+	    SPEF=$$($(MAKE) -s --no-print-directory print-$$spef) REPORT=$(BUILD)/margins/$${mode}_$$corner.txt \
+	    $(run_layout) -log $(BUILD)/margins/$${mode}_$$corner.log flow/report_margins.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/margins/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(MARGIN_CORNERS),$(BUILD)/margins/$(mode)_$(corner).txt)) \
+	  | tee $(BUILD)/margins/margins.txt
 
 # routing starts from the clock tree stage
 ROUTE_INPUT_DEF ?= $(CTS_DEF)

@@ -1,15 +1,12 @@
 source flow/corners.tcl
 
 read_stage $env(INPUT_DEF)
-read_sdc $env(FUNC_SDC)
+set ::clock_tree_built 1
+read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $env(SPEF)
 
-# the tree's own delays, without the derates for on-chip variation
-foreach kind {-cell_delay -net_delay} {
-  set_timing_derate -early 1.0 $kind
-  set_timing_derate -late 1.0 $kind
-}
+# late arrivals with the constraints' derate for on-chip variation, as the chip will time the block
 
 # sinks of the tree: every clock pin behind the port, through buffers, inverters and clock gates
 set report [open $env(REPORT) w]

@@ -95,6 +95,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_MAX_SKEW = 0.3
 export CTS_MAX_SINK_SLEW = 0.22
+
+# The routes round the macro rows are longer than the tree's estimates: tree buffers are sized up on the global
+# routes to this output slew at the slow corner, and the tree keeps to the two upper signal layers.
+export CLOCK_ROUTED_SLEW = 0.14
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 export HOLD_MARGIN = 0.03
 export SRAM_HOLD_MARGIN = 0.1
 export CLOCK_INSERTION_LIMIT = 3.0

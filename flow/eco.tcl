@@ -1,6 +1,7 @@
 source flow/corners.tcl
 
 read_stage $env(INPUT_DEF)
+route_clocks_high
 read_guides $env(GUIDE_FILE)
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)

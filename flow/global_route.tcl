@@ -14,6 +14,7 @@ if {$tree_built} {
 }
 
 source flow/route_layers.tcl
+route_clocks_high
 
 # overflow over the adjusted capacity, by layer
 proc overflow {} {
@@ -55,6 +56,10 @@ report_corners routed
 # again on the global routes, and the moved cells' nets are routed anew.
 source flow/sram_hold.tcl
 global_route -start_incremental
+size_clock_buffers $env(CLOCK_ROUTED_SLEW)
+estimate_parasitics -global_routing
+report_corners sized
+
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $env(ROUTE_SETUP_MARGIN) -max_passes $env(ROUTE_REPAIR_PASSES)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)

@@ -8,7 +8,8 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reports", nargs="+", help="CORNER=FILE, one line a clock pin: pin, kind, arrival and slew in ns")
+    parser.add_argument("reports", nargs="+",
+                        help="MODE/CORNER=FILE or CORNER=FILE, one line a clock pin: pin, kind, arrival and slew in ns")
     parser.add_argument("--insertion", type=float, default=3.0, help="longest insertion delay, ns")
     parser.add_argument("--skew", type=float, default=0.6, help="largest skew, ns")
     parser.add_argument("--slew", type=float, default=0.150, help="largest slew at a register at the slew corner, ns")
@@ -17,26 +18,27 @@ def main():
 
     failures = []
     for entry in arguments.reports:
-        corner, path = entry.split("=", 1)
+        label, path = entry.split("=", 1)
+        corner = label.split("/")[-1]
         sinks = [line.split() for line in Path(path).read_text().splitlines() if line.strip()]
         if not sinks:
-            failures.append(f"{corner}: no clock pins in {path}")
+            failures.append(f"{label}: no clock pins in {path}")
             continue
         arrivals = [(float(arrival), pin) for pin, _, arrival, _ in sinks]
         latest, earliest = max(arrivals), min(arrivals)
         macros = sum(1 for _, kind, _, _ in sinks if kind == "macro")
         skew = latest[0] - earliest[0]
-        print(f"{corner}: {len(sinks)} clock pins ({macros} of macros), insertion {earliest[0]:.3f} to {latest[0]:.3f} ns,"
+        print(f"{label}: {len(sinks)} clock pins ({macros} of macros), insertion {earliest[0]:.3f} to {latest[0]:.3f} ns,"
               f" skew {skew:.3f} ns (latest {latest[1]}, earliest {earliest[1]})")
         if latest[0] > arguments.insertion:
-            failures.append(f"{corner}: insertion delay {latest[0]:.3f} ns at {latest[1]}, over {arguments.insertion} ns")
+            failures.append(f"{label}: insertion delay {latest[0]:.3f} ns at {latest[1]}, over {arguments.insertion} ns")
         if skew > arguments.skew:
-            failures.append(f"{corner}: skew {skew:.3f} ns, over {arguments.skew} ns")
+            failures.append(f"{label}: skew {skew:.3f} ns, over {arguments.skew} ns")
         if corner == arguments.slew_corner:
             slew, pin = max((float(slew), pin) for pin, kind, _, slew in sinks if kind == "register")
-            print(f"{corner}: largest slew at a register {1000 * slew:.0f} ps ({pin})")
+            print(f"{label}: largest slew at a register {1000 * slew:.0f} ps ({pin})")
             if slew > arguments.slew:
-                failures.append(f"{corner}: slew {1000 * slew:.0f} ps at {pin}, over {1000 * arguments.slew:.0f} ps")
+                failures.append(f"{label}: slew {1000 * slew:.0f} ps at {pin}, over {1000 * arguments.slew:.0f} ps")
     for failure in failures:
         print(f"FAIL {failure}")
     print("clock check failed" if failures else "clock check passed")
