@@ -307,10 +307,11 @@ $(STREAM_GDS): $(BUILD)/gds/inputs.sha
 	@grep -h '^streamed' $(@D)/stream.log
 
 $(BUILD)/final/fill_inputs.sha: $(STREAM_GDS) FORCE
-	$(call stamp,$(STREAM_GDS) flow/fill_gds.py)
+	$(call stamp,$(STREAM_GDS) flow/fill_gds.py flow/config.mk)
 
 $(FINAL_GDS): $(BUILD)/final/fill_inputs.sha
-	$(run_stream) flow/fill_gds.py -rd input_gds=$(STREAM_GDS) -rd design=$(DESIGN_NAME) -rd threads=$(THREADS) -rd output_gds=$@ \
+	$(run_stream) flow/fill_gds.py -rd input_gds=$(STREAM_GDS) -rd design=$(DESIGN_NAME) -rd threads=$(THREADS) \
+	  -rd feeds=$(words $(SUPPLY_FEEDS_NORTH)) -rd corridor_width=$(TOPMETAL2_CORRIDOR_WIDTH) -rd output_gds=$@ \
 	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 	@grep -h '^fill' $(@D)/fill.log
 

@@ -47,6 +47,10 @@ export SCAN_CHAINS = 8
 export SUPPLY_FEEDS_NORTH = VDD VSS VDD VSS VDD
 export SUPPLY_FEEDS_SOUTH = VSS VDD VSS VDD VSS
 
+# TopMetal2 corridor over each feed position, in um: one strap of each rail up to 12.5 um wide side by side at
+# the 5 um space for wide TopMetal2 lines, and that space again to the fill on either side
+export TOPMETAL2_CORRIDOR_WIDTH = 40
+
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

@@ -39,11 +39,22 @@ for instance in top.each_inst():
 macros = macros.sized(microns(MACRO_MARGIN))
 die = pya.Region(top.bbox()).sized(-microns(EDGE))
 
+# TopMetal2 belongs to the chip. Its fill keeps out of a full-height corridor over each feed position, where
+# the chip's straps come down to the supply pins, and sits in a cell of its own that the chip can remove.
+frame = top.bbox()
+corridors = pya.Region()
+for index in range(int(feeds)):
+    centre = frame.left + (2 * index + 1) * frame.width() // (2 * int(feeds))
+    half = microns(float(corridor_width)) // 2
+    corridors.insert(pya.Box(centre - half, frame.bottom, centre + half, frame.top))
+chip_layers = {"TopMetal2"}
+
 
 # Each tile is filled with the largest squares first, and what they leave, less the spacing, takes the next.
 class Filler(pya.TileOutputReceiver):
-    def __init__(self, patterns):
+    def __init__(self, patterns, target_cell):
         self.patterns = patterns
+        self.target_cell = target_cell
 
     def put(self, ix, iy, tile, region, dbu, clip):
         for number, (cell, box, pitch, offset) in enumerate(self.patterns):
@@ -52,7 +63,7 @@ class Filler(pya.TileOutputReceiver):
             if number > 0:
                 region = region & pya.Region(tile).sized(-spacing)
             remaining = pya.Region()
-            top.fill_region(region, cell.cell_index(), box, pya.Vector(pitch, 0), pya.Vector(0, pitch),
+            self.target_cell.fill_region(region, cell.cell_index(), box, pya.Vector(pitch, 0), pya.Vector(0, pitch),
                             offset, remaining, pya.Vector(spacing, spacing), None, box)
             region = remaining
 
@@ -75,6 +86,11 @@ for name, (number, keep_out, over_macros, squares) in FILLS.items():
     processor.threads = int(threads)
     # the processor keeps no reference to its input regions, so they are held here until it is done
     allowed = die if over_macros else die - macros
+    target_cell = top
+    if name in chip_layers:
+        allowed = allowed - corridors
+        target_cell = layout.create_cell(f"{design}_fill_{name}")
+        top.insert(pya.CellInstArray(target_cell.cell_index(), pya.Trans()))
     empty = pya.Region()
     processor.input("allowed", allowed)
     for purpose, datatype in (("drawn", DRAWING), ("no_fill", NO_FILL)):
@@ -84,7 +100,7 @@ for name, (number, keep_out, over_macros, squares) in FILLS.items():
         else:
             processor.input(purpose, layout, top.cell_index(), index)
     processor.var("keep_out", microns(keep_out))
-    processor.output("area", Filler(patterns))
+    processor.output("area", Filler(patterns, target_cell))
     processor.queue("_output(area, (allowed & _tile) - drawn.sized(keep_out) - no_fill.sized(keep_out))")
     processor.execute(f"fill {name}")
 
