@@ -345,16 +345,84 @@ ir_drop: $(IR_DROP_REPORT)
 	python3 scripts/ir_drop.py --report $(IR_DROP_REPORT) --power-mw $(WORKLOAD_POWER_MW) \
 	  --scale $(IR_DROP_POWER_SCALE) --limit-pct $(IR_DROP_LIMIT) --supply $(SUPPLY_VOLTAGE)
 
-# sign-off of the final layout, then the project's own checks of what the command doesn't measure;
-# the static drop is taken at the workload's power from the sign-off report
-SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-spares check-decap ir_drop scan-sim xprop-sim bist-sim
+# The project's own checks run first, since sign-off's faults check plants its mistakes in their reports and
+# netlists; the static drop is then taken at the workload's power from the sign-off report.
+SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-spares check-decap scan-sim xprop-sim bist-sim margins
 
 .PHONY: signoff
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(IR_DROP_REPORT) views
 	@status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check NETLIST_STAGE=eco || status=1; \
+	done; \
 	$(run_signoff) || status=1; \
 	power=$$(python3 scripts/report_figure.py $(SIGNOFF_REPORT) power_mw) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check NETLIST_STAGE=eco WORKLOAD_POWER_MW=$${power:-missing} || status=1; \
-	done; \
+	$(MAKE) --no-print-directory ir_drop WORKLOAD_POWER_MW=$${power:-missing} || status=1; \
 	exit $$status
+
+# hand-off views of the last database; a later stage points these three at its own
+VIEWS_DEF ?= $(ECO_DEF)
+VIEWS_NETLIST ?= $(ECO_NETLIST)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_DIR = $(BUILD)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEWS_RC_CORNERS = slow typ fast
+VIEWS_SPEFS = $(foreach corner,$(VIEWS_RC_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+VIEWS_LIBS = $(foreach corner,$(SLOW_CORNER) $(TYP_CORNER) $(FAST_CORNER),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEWS_SDCS = $(addprefix $(VIEWS_DIR)/,$(notdir $(MODE_SDCS)))
+MODEL_SDC = $(VIEWS_WORK)/$(DESIGN_NAME)_func_model.sdc
+# the typical corner keeps the rules' nominal capacitance
+TYP_CAP_SCALE = 1.0
+
+.PHONY: views update-views
+views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_LEF) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_LIBS)
+
+$(VIEWS_DIR)/inputs.sha: $(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_GDS) FORCE
+	$(call stamp,$(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_GDS) $(MODE_SDCS) $(LAYOUT_SCRIPTS) flow/corners.tcl \
+	  flow/extract.tcl flow/sram_hold.tcl flow/views_abstract.tcl flow/views_timing.tcl scripts/check_abstract.py)
+
+# filled GDS, netlist and the constraints of each mode, as sign-off reads them
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_DIR)/inputs.sha
+	cp $(VIEWS_GDS) $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_DIR)/inputs.sha
+	cp $(VIEWS_NETLIST) $@
+
+$(VIEWS_SDCS): $(VIEWS_DIR)/%: constraints/% $(VIEWS_DIR)/inputs.sha
+	cp $< $@
+
+# abstract with TopMetal2 open over the corridors of the feed points, held to the filled GDS
+$(VIEWS_LEF): $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	@mkdir -p $(VIEWS_WORK)
+	INPUT_DEF=$(VIEWS_DEF) OUTPUT_LEF=$@ \
+	  $(run_layout) -log $(VIEWS_WORK)/abstract.log flow/views_abstract.tcl > /dev/null || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	@grep -h '^abstract' $(VIEWS_WORK)/abstract.log
+	python3 scripts/check_abstract.py --lef $@ --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --design $(DESIGN_NAME)
+
+# parasitics as the ECO stage extracts them, with the typical corner beside the two that sign-off scales
+$(VIEWS_SPEFS) &: $(VIEWS_DIR)/inputs.sha
+	@mkdir -p $(VIEWS_WORK)
+	INPUT_DEF=$(VIEWS_DEF) SPEF=$(VIEWS_WORK)/$(DESIGN_NAME).spef REPORT=$(VIEWS_WORK)/extract.rpt STEP=views \
+	  CORNERS="$(VIEWS_RC_CORNERS)" TYP_CAP_SCALE=$(TYP_CAP_SCALE) \
+	  $(run_layout) -log $(VIEWS_WORK)/extract.log flow/extract.tcl > /dev/null || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
+	$(foreach corner,$(VIEWS_RC_CORNERS),mv $(VIEWS_WORK)/$(DESIGN_NAME)_$(corner).spef $(VIEWS_DIR)/;)
+
+# The timing models count the clock port's driving cell into every arc, so they take a copy of the
+# functional constraints without it.
+$(MODEL_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell .*\[get_ports clk\]$$' $<
+	grep -v '^set_driving_cell .*\[get_ports clk\]$$' $< > $@
+
+# one timing model a corner, each from a session with that corner's libraries alone
+$(VIEWS_LIBS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(MODEL_SDC) $(VIEWS_SPEFS)
+	CORNERS=$(firstword $(subst _, ,$*)) INPUT_DEF=$(VIEWS_DEF) SDC=$(MODEL_SDC) \
+	  SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(subst _, ,$*)).spef OUTPUT_LIB=$@ LIBRARY_NAME=$(DESIGN_NAME)_$* \
+	  $(run_layout) -log $(VIEWS_WORK)/model_$*.log flow/views_timing.tcl > /dev/null || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+	@grep -h '^model' $(VIEWS_WORK)/model_$*.log
+
+# the committed copies, which sign-off holds to these
+update-views: $(VIEWS_LEF) $(VIEWS_LIBS)
+	@mkdir -p views
+	cp $^ views/

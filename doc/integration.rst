@@ -10,10 +10,19 @@ document. This document gives what the chip must provide around the block.
 Outline and pins
 ----------------
 
-The block is a rectangle of about 2,030 x 1,570 um, 1.3:1 wide east-west. Its
-exact outline is in the LEF view. Signals use Metal1 to Metal5 and the power
-grid Metal5 and TopMetal1, so TopMetal2 is free over the whole block for the
-chip.
+The block is a rectangle of 2,131.20 x 1,640.52 um, 1.3:1 wide east-west,
+fixed at RTL freeze. Signals use Metal1 to Metal5 and the power grid Metal5
+and TopMetal1. TopMetal2 belongs to the chip. The block draws nothing on it
+but metal fill, which is needed for the TopMetal2 density rule (25% at least)
+and sits in a fill cell of its own, ``ring_hough_fill_TopMetal2``, placed once
+at the block's origin, so that the chip can remove it or replace it with its
+own fill. The fill keeps out of a corridor over each feed position of section
+Supply taps, 40 um wide and of the block's full height, centred on the feed
+position. A corridor holds one strap of each rail up to 12.5 um wide side by
+side at 5 um spacing (the kit's spacing for TopMetal2 lines wider than 5 um
+over a parallel run of 50 um), and leaves 5 um from the straps to the fill on
+either side, which also covers the 3 um fill-to-metal spacing. With the
+corridors kept free, the block's TopMetal2 fill covers 33.2% of its area.
 
 =====  ============================================  =====  =====================================  ======
 Edge   Pins                                          Count  Position                               Layer
@@ -139,28 +148,104 @@ Bit 63 of the candidate word reads 0. A later metal-only change drives it with
 a per-event flag that is set when a vote of the event clamps at 255. The
 fitter must not rely on the bit reading 0.
 
+Kit layouts
+-----------
+
+The GDS merges the kit's own layouts of the standard cells and of the four
+SRAM types unchanged. The kit's KLayout DRC deck, run without its extra rules
+on the filled GDS of run route-1, reports 2,048 ``metal1_pin_Offgrid``
+markers, and all of them lie inside the kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+layout (the locus table): 1,024 Metal1 pin vertices off the 5 nm grid, each
+counted once in the cell and once where the block places it. They belong to
+the kit's layout, and no wiring of the block touches them. Sign-off's DRC
+treats the SRAMs as black boxes and does not report them. The chip's own DRC
+run will show them wherever this SRAM is used.
+
 Hand-off views
 --------------
 
-The views are to be built by make from a clean checkout, from the database
-after the metal-only change. That target and the metal-only change are not
-built yet. Today the flow writes the filled GDS, the gate-level netlist and
-the DEF of the ECO database, and sign-off extracts the SPEF of each corner;
-the LEF abstract and the Liberty timing model are open.
+``make views`` writes the hand-off views of the last database into
+``build/ring_hough/views/``. That database is the ECO stage's DEF and netlist
+with the filled GDS, until the metal-only change gives a new one, to which
+the make variables ``VIEWS_DEF``, ``VIEWS_NETLIST`` and ``VIEWS_GDS`` are then
+pointed. The abstract and the timing models are also committed in
+``views/`` (``make update-views`` copies them there), and sign-off holds the
+committed files equal to the built ones.
 
-=========  ===============================================================
-View       Content
-=========  ===============================================================
-GDS        the filled layout, with the standard cell and macro layouts
-           merged
-LEF        the abstract: outline, pins with their layers, supply pins at
-           the feed points, obstructions on Metal1 to TopMetal1
-Liberty    the timing model at the slow and fast corners, with the port
-           timing and the clock insertion delay
-netlist    the gate-level Verilog, with scan chains and spare cells
-SPEF       the extracted parasitics at each corner
-SDC        the constraints of the func, capture and shift modes
-=========  ===============================================================
+=========  ==========================  ==========================================
+View       File                        Use at the chip
+=========  ==========================  ==========================================
+GDS        ``ring_hough.gds``          merged into the chip's layout
+LEF        ``ring_hough.lef``          floorplan, placement and routing
+Liberty    ``ring_hough_CORNER.lib``   timing at each corner
+netlist    ``ring_hough.v``            LVS, netlist simulation and flat timing
+SPEF       ``ring_hough_RC.spef``      flat timing, with the netlist
+SDC        ``ring_hough_MODE.sdc``     timing of the block in each of its modes
+=========  ==========================  ==========================================
+
+The GDS is the filled layout with the standard cell and SRAM layouts merged.
+The netlist is the gate-level Verilog of the same database, with scan chains,
+spare cells, decap and fill cells, and without supply pins. The SPEF files
+(``slow``, ``typ`` and ``fast``) come from one extraction of the routed wires
+at the rules' nominal values, as in the ECO stage, with the capacitance scaled
+by 1.12, 1.0 and 0.88. The SDC files are the committed constraints of the
+func, capture and shift modes. They are copied rather than written from a
+timing session, because their port delays count from the mean clock arrival
+at the registers, which the sign-off procedures that they source find again on
+the database and corner they are read with. A written copy would fix one
+reference register and drop the reason given for each exception.
+
+The abstract is a block of 2,131.20 x 1,640.52 um. Its signal pins lie on the
+edges and layers given in section Outline and pins, and its supply pins are
+the 6 x 10 um rectangles on TopMetal1 at the feed points of section Supply
+taps. Metal1 to Metal5 and TopMetal1 are obstructed over the whole block.
+TopMetal2 is obstructed everywhere but in the corridors that the fill keeps
+free (section Outline and pins), where the chip's straps reach the supply
+pins. The obstruction stands for the fill, so it holds as well if the chip
+replaces the fill cell with fill of its own outside the corridors. The build
+of the abstract fails if a TopMetal2 shape of the GDS lies outside this
+obstruction.
+
+Each timing model is the block as one Liberty cell at one corner, extracted
+from the routed block with that corner's SPEF, in functional mode. It is
+written from a copy of the functional constraints without the clock port's
+driving cell, which would otherwise count into every arc, and in a session
+of its own with only that corner's Liberty of cells and SRAMs loaded, because
+with several corners loaded the fast model takes the slow corner's
+clock-to-output.
+
+==============================  =================  =================  ====================
+Model                           Cells              SRAMs              Clock tree path (ns)
+==============================  =================  =================  ====================
+``ring_hough_slow_1p08V_125C``  slow_1p08V_125C    slow_1p08V_125C    2.06 to 2.50
+``ring_hough_typ_1p20V_25C``    typ_1p20V_25C      typ_1p20V_25C      1.27 to 1.57
+``ring_hough_fast_1p32V_m40C``  fast_1p32V_m40C    fast_1p32V_m55C    0.84 to 1.05
+==============================  =================  =================  ====================
+
+The kit has no SRAM view at -40 C, so the fast model takes the SRAMs' view at
+-55 C. The clock tree path runs from ``clk`` to every register and macro clock
+pin at zero input slew, on the extracted wires without the derate, and the
+figures above are those of the ECO database.
+
+A model holds the setup and hold of every input against the rising edge of
+``clk``, the clock-to-output of every output, the clock tree path, the minimum
+period and pulse width of ``clk``, the pin capacitances and the transition and
+load limits. The minimum period stands for the paths inside the block, the
+SRAM read paths among them, which the block's own sign-off closes with the
+kit's SRAM Liberty as it is. It is 7.17 ns in the slow model and includes
+the setup uncertainty of 0.23 ns. A model leaves out:
+
+- the test modes, since ``test_mode`` and ``scan_en`` are held at 0 and have
+  no arcs, so scan timing at the chip needs the netlist, the SPEF and the
+  capture and shift constraints
+- the bound of 3.75 ns on ``rst_n`` and ``bist_start``, which carry only the
+  setup or recovery arc of their synchronizer's first flip-flop and no hold
+  arc
+- the 5% derate in the clock-to-output delays and the clock tree path, which
+  are the corner's nominal delays (the setup and hold values include it)
+- clock uncertainty in the port arcs, and crosstalk, which are the chip's to
+  add (no crosstalk analysis was run)
+- power and leakage
 
 The memory test and scan shift simulations run on the final netlist and are
 part of the hand-off.
