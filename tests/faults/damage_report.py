@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+SUFFIX = re.compile(r"\$_\w+_(?=/)")
+
+
+def clock_pin(arguments):
+    path = Path(arguments.report)
+    lines = path.read_text().splitlines()
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields and arguments.pin in (fields[0], SUFFIX.sub("", fields[0])):
+            if arguments.arrival is not None:
+                fields[2] = f"{arguments.arrival:.4f}"
+            if arguments.slew is not None:
+                fields[3] = f"{arguments.slew:.4f}"
+            lines[index] = " ".join(fields)
+            path.write_text("\n".join(lines) + "\n")
+            return f"{path}: {' '.join(fields)}"
+    sys.exit(f"no clock pin {arguments.pin} in {path}")
+
+
+def raise_drop(arguments):
+    report = dict(line.split(None, 1) for line in Path(arguments.report).read_text().splitlines() if line.strip())
+    path = Path(report[f"voltages_{arguments.rail}"].strip())
+    with open(path, newline="") as table:
+        reader = csv.DictReader(table)
+        fields, pins = reader.fieldnames, list(reader)
+
+    # the pin with the largest drop gets a multiple of it
+    if arguments.rail == "VSS":
+        worst = max(pins, key=lambda pin: float(pin["Voltage"]))
+        worst["Voltage"] = f"{arguments.factor * float(worst['Voltage']):.6f}"
+    else:
+        worst = min(pins, key=lambda pin: float(pin["Voltage"]))
+        drop = arguments.supply - float(worst["Voltage"])
+        worst["Voltage"] = f"{arguments.supply - arguments.factor * drop:.6f}"
+    with open(path, "w", newline="") as table:
+        writer = csv.DictWriter(table, fieldnames=fields, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(pins)
+    return f"{path}: drop at {worst['Instance']} times {arguments.factor}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="one planted mistake in a built report, rewritten in place")
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("clock-pin")
+    command.add_argument("report", help="clock report: pin, kind, arrival and slew in ns")
+    command.add_argument("pin")
+    command.add_argument("--arrival", type=float, help="ns")
+    command.add_argument("--slew", type=float, help="ns")
+    command = commands.add_parser("raise-drop")
+    command.add_argument("report", help="static drop report")
+    command.add_argument("rail", choices=["VDD", "VSS"])
+    command.add_argument("factor", type=float)
+    command.add_argument("--supply", type=float, required=True)
+    arguments = parser.parse_args()
+
+    print({"clock-pin": clock_pin, "raise-drop": raise_drop}[arguments.command](arguments))
+
+
+if __name__ == "__main__":
+    main()
