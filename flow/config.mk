@@ -81,10 +81,11 @@ export SCAN_PORT_BUFFER = sg13g2_buf_2
 export DISTRIBUTION_FANOUT = 8
 export DISTRIBUTION_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
-# spare cells
-export SPARE_PITCH = 200
+# Spare cells: a change uses whole groups, so groups stand at a pitch at which every cell keeps a complete
+# unused group within reach after any one group is used.
+export SPARE_PITCH = 130
 export SPARE_REACH = 150
-export SPARE_TARGET = 135
+export SPARE_TARGET = 100
 
 # clock tree and repair at both corners
 export FAST_CORNER = fast_1p32V_m40C
@@ -99,6 +100,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_MAX_SKEW = 0.3
 export CTS_MAX_SINK_SLEW = 0.22
+# A strong root buffer: with the tree builder's own pick, the 221 spare flops among the sinks gave a tree 0.5 ns
+# later.
+export CTS_ROOT_BUFFER = sg13g2_buf_16
 
 # The routes round the macro rows are longer than the tree's estimates: tree buffers are sized up on the global
 # routes to this output slew at the slow corner, and the tree keeps to the two upper signal layers.
