@@ -118,7 +118,7 @@ says = "clock check failed"
 
 [[fault]]
 name = "spare_group_removed"
-build = "python3 tests/faults/damage_def.py remove-spare-group build/ring_hough/cts/ring_hough.def"
+build = "python3 tests/faults/damage_def.py remove-spare-group build/ring_hough/cts/ring_hough.def --radius 140"
 command = "python3 scripts/check_spares.py --def build/ring_hough/cts/ring_hough.def --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 says = "spare check failed"
 needs = ["build/ring_hough/cts/ring_hough.def"]

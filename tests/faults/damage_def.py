@@ -89,23 +89,28 @@ def remove_spare_group(lines, arguments):
     if not groups:
         sys.exit("no spare groups")
     chosen = min(groups, key=lambda name: min(math.hypot(x - middle[0], y - middle[1]) for x, y in groups[name]))
-    prefix = chosen + "_"
+    centre_x, centre_y = groups[chosen][0]
 
-    # its cells and tie nets, and its flop's clock terminal
+    # with a radius, every group within it goes too, as when a region's spares are left out
+    removed = [name for name, places in groups.items()
+               if name == chosen or math.hypot(places[0][0] - centre_x, places[0][1] - centre_y) <= arguments.radius]
+    prefixes = tuple(name + "_" for name in removed)
+
+    # their cells and tie nets, and their flops' clock terminals
     lines[start + 1:end] = [line for line in lines[start + 1:end]
-                            if not ((match := COMPONENT.match(line)) and match[2].startswith(prefix))]
+                            if not ((match := COMPONENT.match(line)) and match[2].startswith(prefixes))]
     recount(lines, "COMPONENTS")
     start, end = section(lines, "NETS")
     dropped = set()
     for first, last in net_statements(lines, start, end):
-        if lines[first].split()[1].startswith(prefix):
+        if lines[first].split()[1].startswith(prefixes):
             dropped.update(range(first, last))
         else:
             for index in range(first, last):
-                lines[index] = TERMINAL.sub(lambda match: "" if match[1].startswith(prefix) else match[0], lines[index])
+                lines[index] = TERMINAL.sub(lambda match: "" if match[1].startswith(prefixes) else match[0], lines[index])
     lines[start + 1:end] = [line for index, line in enumerate(lines[start + 1:end], start + 1) if index not in dropped]
     recount(lines, "NETS")
-    return f"removed spare group {chosen} ({len(groups[chosen])} cells)"
+    return f"removed {len(removed)} spare groups around {chosen}"
 
 
 def remove_decap(lines, arguments):
@@ -140,6 +145,7 @@ def main():
     command.add_argument("position", type=int)
     command = commands.add_parser("remove-spare-group")
     command.add_argument("def_path")
+    command.add_argument("--radius", type=float, default=0.0, help="um: groups this near the chosen one go too")
     command = commands.add_parser("remove-decap")
     command.add_argument("def_path")
     command.add_argument("east_of", type=float, help="share of the die width west of the cells removed")
