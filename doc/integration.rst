@@ -67,10 +67,15 @@ Clock
 The insertion delay from the ``clk`` pin to every clock pin of a register or
 a macro is at most 3.0 ns, and the skew among them at most 0.6 ns, at every
 corner. Both engines and the concentrator are built to these figures, so that
-the top balances them without delay cells. In run signoff-2 the insertion
-delay is 2.246 to 2.507 ns at the slow corner, 1.455 to 1.654 ns at the
-typical and 1.019 to 1.186 ns at the fast corner, measured over every register
-and macro clock pin.
+the top balances them without delay cells. In run signoff-5 the insertion
+delay is 2.015 to 2.531 ns at the slow corner (skew 0.516 ns), 1.242 to
+1.568 ns at the typical (0.326 ns) and 0.816 to 1.030 ns at the fast corner
+(0.214 ns), over every register and macro clock pin of the final database, on
+its extracted wires and with the 5% derate on every arrival, in each of the
+func, capture and shift modes. These are the figures that the chip can rely
+on. Sign-off's own skew figure, over the register clock pins alone, is
+0.406 ns in the same run, since the SRAM clock pins set the early end of the
+spread.
 
 Reset
 -----
@@ -217,22 +222,24 @@ clock-to-output.
 ==============================  =================  =================  ====================
 Model                           Cells              SRAMs              Clock tree path (ns)
 ==============================  =================  =================  ====================
-``ring_hough_slow_1p08V_125C``  slow_1p08V_125C    slow_1p08V_125C    2.06 to 2.50
-``ring_hough_typ_1p20V_25C``    typ_1p20V_25C      typ_1p20V_25C      1.27 to 1.57
-``ring_hough_fast_1p32V_m40C``  fast_1p32V_m40C    fast_1p32V_m55C    0.84 to 1.05
+``ring_hough_slow_1p08V_125C``  slow_1p08V_125C    slow_1p08V_125C    1.87 to 2.36
+``ring_hough_typ_1p20V_25C``    typ_1p20V_25C      typ_1p20V_25C      1.15 to 1.46
+``ring_hough_fast_1p32V_m40C``  fast_1p32V_m40C    fast_1p32V_m55C    0.76 to 0.96
 ==============================  =================  =================  ====================
 
 The kit has no SRAM view at -40 C, so the fast model takes the SRAMs' view at
 -55 C. The clock tree path runs from ``clk`` to every register and macro clock
 pin at zero input slew, on the extracted wires without the derate, and the
-figures above are those of the ECO database.
+figures above are those of the models that run signoff-5 rebuilt and
+compared with the committed ones. They are smaller than those of section
+Clock, which include the derate and the clock port's driver.
 
 A model holds the setup and hold of every input against the rising edge of
 ``clk``, the clock-to-output of every output, the clock tree path, the minimum
 period and pulse width of ``clk``, the pin capacitances and the transition and
 load limits. The minimum period stands for the paths inside the block, the
 SRAM read paths among them, which the block's own sign-off closes with the
-kit's SRAM Liberty as it is. It is 7.17 ns in the slow model and includes
+kit's SRAM Liberty as it is. It is 7.20 ns in the slow model and includes
 the setup uncertainty of 0.23 ns. A model leaves out:
 
 - the test modes, since ``test_mode`` and ``scan_en`` are held at 0 and have

@@ -119,16 +119,16 @@ the lanes until the rest are taken. The figure is the vote phase in cycles a
 hit, on 40 events of the overlap workload and on 400 hits spread evenly over
 each region, of which the worst region is given.
 
-==============================  ============  ============  ============  ============
-Bank map                        depth 8,      depth 8,      depth 12,     depth 12,
-                                width 3       width 4       width 3       width 4
-==============================  ============  ============  ============  ============
-``{y[0], y[2], y[1]} ^ y[5:3]`` 8.36 / 9.27   8.29 / 9.23   8.20 / 8.86   8.10 / 8.83
-``(x + 3 y) mod 8``             8.91 / 11.02  8.30 / 9.90   8.88 / 11.02  8.09 / 9.32
-``y[2:0]``                      9.20 / 10.51  8.93 / 10.45  8.91 / 9.74   8.45 / 9.59
-``y[2:0] ^ y[5:3]``             8.73 / 9.71   8.56 / 9.65   8.51 / 9.19   8.25 / 9.10
-no hash                         10.48 / 14.00 9.74 / 13.91  10.18 / 11.90 8.97 / 11.18
-==============================  ============  ============  ============  ============
+=================================  =============  =============  =============  =============
+Bank map                           depth 8,       depth 8,       depth 12,      depth 12,
+                                   width 3        width 4        width 3        width 4
+=================================  =============  =============  =============  =============
+``{y[0], y[2], y[1]} ^ y[5:3]``    8.36 / 9.27    8.29 / 9.23    8.20 / 8.86    8.10 / 8.83
+``(x + 3 y) mod 8``                8.91 / 11.02   8.30 / 9.90    8.88 / 11.02   8.09 / 9.32
+``y[2:0]``                         9.20 / 10.51   8.93 / 10.45   8.91 / 9.74    8.45 / 9.59
+``y[2:0] ^ y[5:3]``                8.73 / 9.71    8.56 / 9.65    8.51 / 9.19    8.25 / 9.10
+no hash                            10.48 / 14.00  9.74 / 13.91   10.18 / 11.90  8.97 / 11.18
+=================================  =============  =============  =============  =============
 
 Each entry gives the workload figure and the worst region's. The chosen hash
 has the best worst region in every column, and an enqueue width above 4 gains
@@ -540,7 +540,7 @@ SRAMs are not on the chains, since memory test covers them, but the fail map
 is. The synthesized design has 7,978 flip-flops, so the chains hold 997 or
 998 flip-flops each, and one load takes 998 x 40 ns = 39.9 us. Until the chains
 are stitched, the RTL drives ``scan_out`` with 0. The scan shift simulation of
-run signoff-2 shifts a pattern through all eight chains of the final netlist.
+run signoff-5 shifts a pattern through all eight chains of the final netlist.
 
 Floorplan
 =========
@@ -593,20 +593,23 @@ Soft blockages at the mouths of the SRAM channels keep the placer from
 filling them with unrelated logic.
 
 Spare-cell groups are placed so that every standard cell has one within
-150 um. A group holds a NAND, a NOR, an inverter, an XOR, a scan flip-flop and
-a mux, with their inputs tied off, about 120 um2. The groups sit on a square
-grid of 200 um pitch, since no point is farther than 200 / sqrt(2) = 141 um
-from a node. A node that falls on a macro moves to the nearest free row site,
-often the channel of its pair. About 10 x 8 = 80 groups take about 0.01 mm2.
+150 um, before and after a change built from them. A group holds a NAND, a
+NOR, an inverter, an XOR, a scan flip-flop and a mux, with their inputs tied
+off, about 120 um2. A change takes whole groups near the logic it changes, so
+the groups sit on a grid of at most 130 um pitch: a point is then at most
+130 / sqrt(2) = 92 um from a node, and a cell beside a used group is at most
+about one pitch, 130 um, from the next one. A node that falls on a macro moves
+to the nearest free row site, often the channel of its pair. About 17 x 13 =
+221 groups take about 0.03 mm2.
 
 Decap fills at least half of the empty row sites outside the SRAM channels and
 is placed before detailed routing. The core outside the macros is about
 3.13 - 1.04 = 2.09 mm2, the channels take about 0.21 mm2, and the cells about
 0.6 mm2, so about 1.3 mm2 of row sites is empty and at least 0.65 mm2 of it
-takes decap. In run signoff-2, 104 spare groups are placed (99 on an 11 x 9
-grid and 5 more for cells out of reach), the farthest cell lies 135.6 um from a
-group, and decap fills 0.80 mm2 of the 1.33 mm2 of empty row sites outside the
-seven channels, 60.0%.
+takes decap. In run signoff-5, 221 spare groups are placed on a 17 x 13 grid
+of 124.5 x 125.0 um (93 of them moved off macros), the farthest cell lies
+88.5 um from a group, and decap fills 0.80 mm2 of the 1.33 mm2 of empty row
+sites outside the seven channels, 60.0%.
 
 Power
 =====
@@ -614,7 +617,11 @@ Power
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails in the rows,
 Metal5 stripes across the whole core, the macros' own grids where the Metal5
 stripes cross their Metal4 supply pins, and TopMetal1 stripes running
-north-south in VDD and VSS pairs. TopMetal2 belongs to the chip.
+north-south in VDD and VSS pairs. TopMetal2 belongs to the chip. The block
+carries only metal fill on it, for the layer's density rule, in a fill cell of
+its own, and keeps that fill out of a full-height corridor 40 um wide over each
+feed position, where the chip's straps come down to the supply pins (the
+integration document, section Outline and pins, sizes the corridor).
 
 Each rail is fed at five points only, where the chip's TopMetal2 straps cross
 the north and south edges. VDD is fed at three points on the north edge and
@@ -628,11 +635,10 @@ workload. A static drop is linear in current, so the limit at the workload's
 own power is 2% / 1.25 = 1.6%, which is 19.2 mV at the nominal 1.2 V. The
 drop is analyzed with the activity of the workload's power window. A first
 estimate of the drop is 4 to 15 mV at 1.25 times the power, against 24 mV.
-In run signoff-2 the workload's power window draws 68.1 mW (21.6 mW of it in
-the macros and 13.7 mW in the clock). Sign-off's static drop at that power is
-0.68%, and the project's own analysis at 1.25 x 68.1 = 85.1 mW gives 16.7 mV
-(1.39%) on VDD and 16.1 mV (1.34%) on VSS, with the worst points in the middle
-band near (1,258, 624) and (1,377, 597) um.
+In run signoff-5 the workload's power window draws 67.8 mW. Sign-off's static
+drop at that power is 0.68%, and the project's own analysis at 1.25 x 67.8 =
+84.7 mW gives 16.7 mV (1.39%) on VDD and 16.1 mV (1.34%) on VSS, with the
+worst points in the middle band near (1,253, 608) and (1,381, 598) um.
 
 Timing budgets
 ==============
@@ -687,23 +693,55 @@ are bounded to half a period, and hold is not checked on them.
 The clock insertion delay is at most 3.0 ns and the skew at most 0.6 ns. Both
 engines and the concentrator are built to these figures, so that the top
 balances them without delay cells. The tree drives 7,978 flip-flops, six
-clock gates, the 104 spare flip-flops and 54 macro clock pins, from the middle
-of the north edge across a core of 2.1 x 1.6 mm.
+clock gates, the 221 spare flip-flops and 54 macro clock pins, from the middle
+of the north edge across a core of 2.1 x 1.6 mm, from a ``sg13g2_buf_16``
+root.
+
+The tree is built and balanced on placement estimates, which run straight
+across the SRAMs, while its routes must go round them, since the SRAMs block
+Metal1 to Metal4 and Metal5 runs east-west. A branch whose two buffers the
+legaliser puts on either side of the locus table is routed round the table's
+end, several times its span. The tree's nets are therefore routed on Metal4
+and Metal5, whose resistance is about a quarter of Metal2's, and after the
+first global route every tree buffer is sized up until its output slew on the
+global routes is at most 0.14 ns at the slow corner (run clock-1).
 
 =========  ==================  ==========
 Corner     Insertion (ns)      Skew (ns)
 =========  ==================  ==========
-slow       2.246 to 2.507      0.261
-typical    1.455 to 1.654      0.199
-fast       1.019 to 1.186      0.167
+slow       2.015 to 2.531      0.516
+typical    1.242 to 1.568      0.326
+fast       0.816 to 1.030      0.214
 =========  ==================  ==========
 
-These figures come from the project's clock check over every register and
-macro clock pin in run signoff-2. In the same run sign-off's setup slack is
-+0.078 ns at the slow corner and its hold slack +0.044 ns at the fast corner,
-after the ECO stage; the worst setup paths before the ECO ran from SRAM read
-data that the placer had put on the far side of its macro (runs signoff-1 and
-eco-1).
+These figures come from the project's clock check of run signoff-5, over
+every register and macro clock pin of the final database, on its extracted
+wires, with the 5% derate on every arrival, and are the same in the three
+modes. Sign-off's own skew over the register clock pins alone is 0.406 ns in
+the same run, and its clock slew at the typical corner 109.8 ps. Sign-off's
+setup slack is +0.294 ns at the slow corner and its hold slack +0.048 ns at
+the fast corner.
+
+The worst path of each class in functional mode, from ``make margins`` in the
+same run:
+
+==================================  ==============  ==============
+Class                               Setup, slow     Hold, fast
+==================================  ==============  ==============
+read-increment-write loops          +0.355 ns       +0.177 ns
+SRAM read data                      +0.385 ns       +1.577 ns
+input ports                         +0.872 ns       +0.088 ns
+output ports                        +2.011 ns       +0.130 ns
+reset and test pins                 +1.860 ns       +0.088 ns
+scan data (shift mode, 40 ns)       +28.110 ns      +0.088 ns
+all paths                           +0.302 ns       +0.088 ns
+==================================  ==============  ==============
+
+The loops are measured at the write data and byte mask pins of the vote banks
+and at the forwarding registers. These slacks come from the flow's own
+extraction with sign-off's corner scaling, so they differ from sign-off's by a
+few tens of ps. The worst path of all runs from an accumulator bank's
+forwarding register to the argmax.
 
 Sizes and margins
 =================

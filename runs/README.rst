@@ -6,21 +6,28 @@ Slacks are in ns at the slow corner in functional mode unless the record says
 otherwise; hold is the worse of the slow and fast corners. Area is the
 standard-cell area without decap and fill.
 
-============  ========  ===============  ======  =====  ======  ========  =====  ==========
-Run           Commit    Stage reached    WNS     TNS    Hold    Overflow  DRC    Area (um2)
-============  ========  ===============  ======  =====  ======  ========  =====  ==========
-place-1       cfe9591   placement        +0.444  0      -0.696  --        --     908,626
-cts-1         2291e65   clock tree       +0.430  0      +0.039  --        --     --
-route-1       9a2ef25   filled GDS       --      --     --      0         2,048  967,349
-signoff-1     494d953   sign-off         -5.965  -185.7 -0.396  0         0      882,600
-eco-1         22bcf76   ECO, sign-off    -0.357  -0.85  met     0         0      --
-signoff-2     6723043   sign-off         +0.078  0      +0.044  0         0      908,566
-============  ========  ===============  ======  =====  ======  ========  =====  ==========
+============  ========  ======================  ======  ======  ======  ========  =====  ==========
+Run           Commit    Stage reached           WNS     TNS     Hold    Overflow  DRC    Area (um2)
+============  ========  ======================  ======  ======  ======  ========  =====  ==========
+place-1       cfe9591   placement               +0.444  0       -0.696  --        --     908,626
+cts-1         2291e65   clock tree              +0.430  0       +0.039  --        --     --
+route-1       9a2ef25   filled GDS              --      --      --      0         2,048  967,349
+signoff-1     494d953   sign-off                -5.965  -185.7  -0.396  0         0      882,600
+eco-1         22bcf76   ECO, sign-off           -0.357  -0.85   met     0         0      --
+signoff-2     6723043   sign-off                +0.078  0       +0.044  0         0      908,566
+clock-1       0514893   ECO, sign-off timing    +0.289  0       +0.047  0         --     --
+signoff-3     5089187   sign-off                +0.289  0       +0.047  0         0      904,625
+spares-1      a30b0a5   ECO, sign-off timing    +0.294  0       +0.048  0         --     --
+signoff-4     022522b   sign-off, one fault     +0.294  0       +0.048  0         0      906,913
+signoff-5     d04d55a   sign-off, PASS          +0.294  0       +0.048  0         0      906,913
+============  ========  ======================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
 slacks are sign-off's, with extracted parasitics, and DRC counts the kit's
 deck's markers; route-1's 2,048 lie inside the kit's 256x64 SRAM layout, which
 sign-off treats as a black box. cts-1 uses estimated
 parasitics and propagated clocks. Both are 8-lane builds; the block has 4
-lanes from commit a6a8210 on. bench-1 records the first testbench and mutant
-runs, which are not layout runs.
+lanes from commit a6a8210 on. bench-1 to bench-3 record the testbench, mutant
+and coverage runs, which are not layout runs. clock-1 and spares-1 ran
+sign-off's clocks, slack and electrical groups only. signoff-4 and signoff-5
+ran ``make signoff`` on a clean checkout.

@@ -55,7 +55,7 @@ limits are 3.0 ns and 0.6 ns.
 Trial                                                          Insertion (ns)   Skew      ECO setup
 =============================================================  ===============  ========  ===========
 as in signoff-2                                                2.228 to 3.176   0.948     +0.126
-clock nets routed first, at most 1.5 times their span          no change: the macro forces the detour
+clock nets routed first, at most 1.5 times their span          unchanged        --        --
 tree evened out on the global routes (``repair_clock_tree``)   2.611 to 3.174   0.563     +0.303
 clock nets on Metal4 and Metal5                                2.225 to 3.092   0.866     +0.362
 Metal4 and Metal5, and the tree evened out                     2.873 to 3.379   0.506     +0.460
@@ -63,7 +63,9 @@ Metal4 and Metal5, tree buffers sized, and evened out          2.841 to 3.343   
 Metal4 and Metal5, and tree buffers sized on the routes        2.233 to 2.691   0.458     +0.328
 =============================================================  ===============  ========  ===========
 
-Evening out the tree balances it by delaying the early branches, which takes
+Routing the clock nets first, with a length limit, left every route as it
+was, because the macro, not the other nets, forces the detour. Evening out
+the tree balances it by delaying the early branches, which takes
 the insertion delay over 3.0 ns. What serves is to make the detours cheap.
 The clock nets keep to Metal4 and Metal5, whose resistance is about a quarter
 of Metal2's, and after the first global route every tree buffer is sized up,

@@ -5,17 +5,17 @@ ring_hough,bench_event_period_cycles,3611.55
 ring_hough,bench_vote_lanes,4
 ring_hough,bench_window_end_ns,297345
 ring_hough,bench_window_start_ns,88432.5
-ring_hough,cell_area_um2,908566
+ring_hough,cell_area_um2,906913
 ring_hough,center_stage_load,1
 ring_hough,core_area_um2,3.43909e+06
 ring_hough,die_area_um2,3.49628e+06
 ring_hough,excepted_endpoints,31924
 ring_hough,exceptions,12
-ring_hough,hold_slack_ns,0.044036
+ring_hough,hold_slack_ns,0.048463
 ring_hough,max_delays_ns,23.75
 ring_hough,period_ns,7.5
-ring_hough,power_mw,68.1075
-ring_hough,setup_slack_ns,0.078217
+ring_hough,power_mw,67.7818
+ring_hough,setup_slack_ns,0.293983
 ring_hough,synth_cells,38584
 ring_hough,timed_endpoints,76636
-ring_hough,wire_length_um,2.90254e+06
+ring_hough,wire_length_um,2.88293e+06
