@@ -6,7 +6,8 @@ ordinary operation, at its limits, through errors and mode changes, and in its
 budgets. Every finding came with a case that fails, and the plan was fixed.
 Findings R1 to R10 concern the plan as first written, S1 to S4 the plan
 after those fixes, and E1 to E5 the metal-only change of the saturation flag,
-which was reviewed in the same way before it was built. The table lists each finding with its failing case, its
+which was reviewed in the same way before it was built (E6 was found on its
+first layout). The table lists each finding with its failing case, its
 severity, the fix or the reason for none, and the run that covers it.
 
 .. list-table::
@@ -201,6 +202,24 @@ severity, the fix or the reason for none, and the run that covers it.
      - Each tap is budgeted as wire and pin, and every loop's slack is
        measured before and after the change on extracted routes.
      - loop margins of the closed and the changed layouts (``make margins``)
+   * - E6
+     - Measured on the first layout of the change: with one register for
+       each facing accumulator pair at the channel mouth, that register
+       missed setup by 1.9 ns at the slow corner. The accumulator byte carries
+       settle 7.5 to 7.9 ns after the clock edge, and a bank's four bytes lie
+       along a channel of 700 um, which single-strength spare gates can't
+       cross in the rest of the cycle.
+     - serious
+     - The accumulator pairs are registered once for each byte position, so
+       each register ORs only two carries. The register stands halfway along
+       the route between the two banks' adders of its byte, which face each
+       other across the channel for two of the four bytes and lie on either
+       side of a macro for the other two; there each bank's term is driven by
+       a spare mux beside its carry, which drives the long route about twice
+       as fast as a NOR. The eight registers are ORed into the axis part in
+       the next cycle, so the flag's latency and function are unchanged. The
+       histogram pairs keep one register each.
+     - timing of the changed layout (``make eco-timing``) and its sign-off
 
 The review also recomputed the following and found them sound: the macro
 area of 1.037 mm2 and the die for 53% utilization, the north and south macro

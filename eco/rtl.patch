@@ -5,34 +5,33 @@ diff -ru a/rtl/rh_axis_stage.sv b/rtl/rh_axis_stage.sv
    logic [7:0]        take_addr;
    logic [3:0]        bank_take_valid;
    logic [3:0][31:0]  bank_take_data;
-+  logic [3:0]        bank_clamp;
-+  logic [1:0]        pair_clamp;
++  logic [3:0][3:0]   bank_byte_clamp;
++  logic [1:0][3:0]   pair_clamp;
 +  logic              axis_saturated;
    logic [7:0][3:0]   result_orientation;
    logic [7:0][1:0]   result_ratio;
    logic [7:0][2:0]   result_length;
-@@ -246,9 +249,7 @@
-       .op_increment   (vote_op_increment[bank]),
-       .take_valid     (bank_take_valid[bank]),
-       .take_data      (bank_take_data[bank]),
--      /* verilator lint_off PINCONNECTEMPTY */
--      .clamp          (),
--      /* verilator lint_on PINCONNECTEMPTY */
-+      .clamp          (bank_clamp[bank]),
+@@ -249,6 +252,7 @@
+       /* verilator lint_off PINCONNECTEMPTY */
+       .clamp          (),
+       /* verilator lint_on PINCONNECTEMPTY */
++      .byte_clamp     (bank_byte_clamp[bank]),
        .bist_en        (bist_en[bank]),
        .bist_read      (bist_read),
        .bist_write     (bist_write),
-@@ -258,6 +259,29 @@
+@@ -258,6 +262,31 @@
      );
    end
  
-+  // clamps of each facing bank pair, registered once at the channel mouth
++  // Clamps of each facing bank pair, registered once for each byte beside that byte's adders. A byte's carry
++  // settles late in the cycle and a bank's bytes lie along a 700 um channel, so one register at the mouth
++  // could not be reached in time.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      pair_clamp <= '0;
 +    end else begin
 +      for (int pair = 0; pair < 2; pair++) begin
-+        pair_clamp[pair] <= bank_clamp[2 * pair] | bank_clamp[2 * pair + 1];
++        pair_clamp[pair] <= bank_byte_clamp[2 * pair] | bank_byte_clamp[2 * pair + 1];
 +      end
 +    end
 +  end
@@ -52,7 +51,7 @@ diff -ru a/rtl/rh_axis_stage.sv b/rtl/rh_axis_stage.sv
    // candidate words
    rh_output u_output (
      .clk            (clk),
-@@ -270,6 +294,7 @@
+@@ -270,6 +299,7 @@
      .partial        (record.partial),
      .overflow       (record.overflow),
      .no_table       (record.no_table),
@@ -72,18 +71,18 @@ diff -ru a/rtl/rh_center_stage.sv b/rtl/rh_center_stage.sv
  
    logic                                config_write;
    logic                                event_start;
-@@ -235,9 +237,7 @@
+@@ -235,8 +237,9 @@
        .take_valid     (),
        /* verilator lint_on PINCONNECTEMPTY */
        .take_data      (take_data[bank]),
--      /* verilator lint_off PINCONNECTEMPTY */
--      .clamp          (),
--      /* verilator lint_on PINCONNECTEMPTY */
 +      .clamp          (bank_clamp[bank]),
+       /* verilator lint_off PINCONNECTEMPTY */
+-      .clamp          (),
++      .byte_clamp     (),
+       /* verilator lint_on PINCONNECTEMPTY */
        .bist_en        (bist_en[bank]),
        .bist_read      (bist_read),
-       .bist_write     (bist_write),
-@@ -247,6 +247,17 @@
+@@ -247,6 +250,17 @@
      );
    end
  
@@ -101,7 +100,7 @@ diff -ru a/rtl/rh_center_stage.sv b/rtl/rh_center_stage.sv
    // readout
    rh_peak_finder u_peak_finder (
      .clk         (clk),
-@@ -256,7 +267,9 @@
+@@ -256,7 +270,9 @@
      .start       (readout_start),
      .threshold   (peak_threshold),
      .swept       (swept),
@@ -227,3 +226,22 @@ diff -ru a/rtl/rh_pkg.sv b/rtl/rh_pkg.sv
      logic             buffer;
      logic [9:0]       hits;
      logic             partial;
+diff -ru a/rtl/rh_vote_bank.sv b/rtl/rh_vote_bank.sv
+--- a/rtl/rh_vote_bank.sv
++++ b/rtl/rh_vote_bank.sv
+@@ -11,6 +11,7 @@
+   output logic                           take_valid,
+   output logic [BYTES*8-1:0]             take_data,
+   output logic                           clamp,
++  output logic [BYTES-1:0]               byte_clamp,
+   input  logic                           bist_en,
+   input  logic                           bist_read,
+   input  logic                           bist_write,
+@@ -137,6 +138,7 @@
+   assign take_valid     = add_valid & add_take;
+   assign take_data      = current_word;
+   assign clamp          = add_valid & ~add_take & (|saturated);
++  assign byte_clamp     = {BYTES{add_valid & ~add_take}} & saturated;
+   assign bist_read_data = read_word;
+ 
+ `ifndef SYNTHESIS
