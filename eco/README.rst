@@ -14,30 +14,44 @@ Logic
 
 Every vote bank already forms a clamp signal for an add that is valid, not a
 take, and saturating in any byte. The frozen RTL leaves it unconnected. The two
-banks of each facing pair share one register at the mouth of their channel,
-which holds the OR of their clamps for one cycle.
+histogram banks of each facing pair share one register at the mouth of their
+channel, which holds the OR of their clamps for one cycle. The patch adds a
+per-byte output to the vote bank (``byte_clamp``), and each accumulator pair
+has one register for each byte position, which holds the OR of that byte's
+clamps in the two banks.
 
-==========================  =================  ==============================
-Register                    Banks              Pair
-==========================  =================  ==============================
-``u_center.pair_clamp[0]``  histogram 0 and 1  H0/H1
-``u_center.pair_clamp[1]``  histogram 2 and 3  H2/H3
-``u_center.pair_clamp[2]``  histogram 4 and 5  H4/H5
-``u_center.pair_clamp[3]``  histogram 6 and 7  H6/H7
-``u_axis.pair_clamp[0]``    accumulator 0, 1   A0/A1
-``u_axis.pair_clamp[1]``    accumulator 2, 3   A2/A3
-==========================  =================  ==============================
+The accumulator pairs are registered by byte because of timing. Their byte
+carries settle 7.5 to 7.9 ns after the clock edge at the slow corner, and the
+four bytes of a bank lie along a 700 um channel, so one register for the pair
+could not be reached from the far bytes in the rest of the cycle. With one
+register for each byte, each carry feeds only the logic of its own byte
+position, and the OR of the eight registers into the axis part has a whole
+cycle.
+
+===================================  ===================  =====  ======
+Register                             Banks                Pair   Bytes
+===================================  ===================  =====  ======
+``u_center.pair_clamp[0]``           histogram 0 and 1    H0/H1  all
+``u_center.pair_clamp[1]``           histogram 2 and 3    H2/H3  all
+``u_center.pair_clamp[2]``           histogram 4 and 5    H4/H5  all
+``u_center.pair_clamp[3]``           histogram 6 and 7    H6/H7  all
+``u_axis.pair_clamp[0]`` to ``[3]``  accumulator 0 and 1  A0/A1  0 to 3
+``u_axis.pair_clamp[4]`` to ``[7]``  accumulator 2 and 3  A2/A3  0 to 3
+===================================  ===================  =====  ======
+
+Register ``u_axis.pair_clamp[4 * pair + byte]`` holds byte ``byte`` of
+accumulator pair ``pair``.
 
 The center part of the flag is set by any histogram pair during the center
 vote. At the end of the peak readout it is copied into a register held with the
 candidates and cleared on the same edge, and the copy goes to the axis stage in
-the event record. The axis part is set by either accumulator pair during the
-record's axis vote and is cleared when the record is taken. At the hand-off,
-where the argmax or the empty-word path passes the event's results to the
-output, the OR of the record's copy and the axis part is held with the other
-results. The hold is needed because the axis stage can take the next record
-while the words of this one are still leaving. Bit 63 of each word comes from
-the held flag and passes through the two-entry output buffer in
+the event record. The axis part is set by any of the eight accumulator
+registers during the record's axis vote and is cleared when the record is
+taken. At the hand-off, where the argmax or the empty-word path passes the
+event's results to the output, the OR of the record's copy and the axis part is
+held with the other results. The hold is needed because the axis stage can take
+the next record while the words of this one are still leaving. Bit 63 of each
+word comes from the held flag and passes through the two-entry output buffer in
 ``cand_data[63]`` and ``spare_data[63]``, with the same select as the other
 bits, so a waiting word keeps its own flag.
 
@@ -50,7 +64,7 @@ Register                                   Clock                Set or loaded   
                                                                 readout
 ``u_axis.record[720]``                     axis stage clock     the copy, when the record is  reset
                                                                 taken
-``u_axis.axis_saturated``                  axis stage clock     either accumulator pair       record taken
+``u_axis.axis_saturated``                  axis stage clock     any accumulator register      record taken
 ``u_axis.u_output.held_saturated``         core clock           record flag OR axis part, at  reset
                                                                 the hand-off
 =========================================  ===================  ============================  ==========================
@@ -87,40 +101,63 @@ taken.
 Cells
 -----
 
-The change adds 11 flip-flops. The two flip-flops of bit 63 in the output
+The change adds 17 flip-flops. The two flip-flops of bit 63 in the output
 buffer exist in the frozen netlist, holding 0, and only their inputs change.
-The synthesized counts come from ``make eco-synth``, taken as the cells whose
-every load is a new register, bit 63 of the output buffer or another such
-cell. Three of those cells replace the frozen cells at the inputs of the two
-bit-63 flip-flops. The spare-cell counts are a mapping by hand onto the spare
-group's NAND, NOR, inverter and mux, assuming that the banks' carry nets are
-available in true form. The layout stage sets the final figure from the nets
-that the frozen netlist holds.
+The layout builds the logic from 123 spare gates and 17 spare flip-flops in 61
+of the 221 spare groups. The carries of the vote banks exist in the frozen
+netlist only inverted. Each carry is tapped in the group nearest that byte's
+adder, and the bank's vote condition (valid and not a take) is formed once for
+bytes that lie close together.
 
-==================================  =====  ================================  ==========================
-Function                            Flops  Synthesized cells                 Spare cells (estimate)
-==================================  =====  ================================  ==========================
-histogram clamps and pair ORs       4      12 nand2, 8 nand3                 16 NOR, 12 NAND
-accumulator clamps and pair ORs     2      4 nand3, 3 nand2, 1 nand2b,       12 NOR, 10 NAND, 4 INV
-                                           1 nand4, 1 and3, 2 a21oi,
-                                           1 o21ai
-center part                         1      1 nor4, 1 nor2b, 1 nor3           5 NOR, 1 NAND, 1 INV
-copy at the end of readout          1      1 a22oi, 1 inv                    1 MUX
-record bit                          1      1 a22oi, 1 inv                    1 MUX
-axis part                           1      1 nor3, 1 a21oi                   1 NOR, 1 NAND, 1 INV, 1 MUX
-OR at the hand-off and hold         1      2 nor2, 1 nor3                    1 NOR, 1 INV, 1 MUX
-bit 63 of the output buffer         0      2 a22oi, 2 inv, 1 o21ai           2 NAND, 1 MUX
-total                               11     50                                35 NOR, 26 NAND, 7 INV,
-                                                                             5 MUX
-==================================  =====  ================================  ==========================
+The histogram banks' byte terms are NORs, ORed on the way to the channel mouth.
+The accumulator banks do not all face each other across their channel. The
+adders of bytes 0 and 1 of A1 lie in the channel opposite those of A0, but
+those of bytes 2 and 3 of A1, and of every byte of A3, lie on the far side of
+the bank's own macro. So a byte register of a pair is placed half way along the
+route between the two adders, and that route goes round the end of the macro
+for six of the eight byte positions (370 to 660 um). On those routes each
+bank's term is formed inverted by a MUX beside the adder and the two terms meet
+in a NAND at the register. A MUX output drives such a route in about half the
+time of a NOR output, whose pull-up has two transistors in series. Where the
+adders face each other, each term is a NOR or a MUX, whichever spare lies
+nearer the carry, and a MUX at the register ORs the two. The vote conditions of
+the accumulator banks are built from an inverter and a NAND, so that the MUXes
+are left for the byte terms. The plan estimates every route, tap and relay
+length round the macros that lie across it.
 
-A spare group holds one NAND, one NOR, one inverter, one XOR, one scan
-flip-flop and one mux. An accumulator pair's clamps take about 13 gates and a
-histogram pair's about 7. They draw on four to six groups near an accumulator
-channel and two to four near a histogram channel, depending on how the gates
-are spread over the groups' cell types. Eleven
-flip-flops can't join the eight scan chains in equal numbers, so the chains
-grow from 997 or 998 flip-flops to 998 or 999.
+================================  =====  ======================================
+Function                          Flops  Spare cells
+================================  =====  ======================================
+histogram clamps (8 banks)        0      16 NOR, 16 INV, 8 NAND, 12 MUX
+histogram pair ORs at the mouths  4      4 MUX
+accumulator vote conditions       0      8 INV, 8 NAND
+accumulator byte terms (16)       0      3 NOR, 13 MUX
+accumulator byte registers        8      6 NAND, 2 MUX
+center part                       1      4 NOR, 3 NAND
+copy at the end of readout        1      1 MUX
+record bit                        1      1 MUX
+axis part and its OR of 8 inputs  1      5 NOR, 3 NAND, 1 INV, 1 MUX
+OR at the hand-off and hold       1      1 NAND, 1 INV, 1 MUX
+bit 63 of the output buffer       0      3 MUX
+relays in the axis part's OR      0      2 XOR
+total                             17     28 NOR, 26 INV, 29 NAND, 38 MUX, 2 XOR
+================================  =====  ======================================
+
+The frozen netlist has no net for the end of the peak readout. The copy loads
+when the peak finder is in its scan state and the next state's low bit is set,
+which happens only when the scan ends without a flush, so the load is the NAND
+of a frozen net that decodes the scan state and the data input of
+``u_center.u_peak_finder.state[0]``.
+
+``scripts/eco_plan.py`` finds every tapped net by its function on random
+register values, proves the candidates with the solver, and then proves the
+next state of every new or changed register in the changed netlist equal to the
+patched netlist's, with all registers and inputs free. A spare group is used
+only if every cell keeps a complete unused group within the reach afterwards,
+and the plan prefers groups that the same function already uses. The new scan
+flip-flops are shared out among the chains by the least total of squared extra
+wire, and each goes between two neighbours of its chain, so that the chains hold
+999 or 1000 flip-flops. The longest link adds 432 um of wire.
 
 Build
 -----
@@ -134,19 +171,92 @@ project's root, and the testbench reads its cases from there, the copy's
 ``+case_dir=build/ring_hough_eco/src/tests/cases``. ``make eco-synth``
 synthesizes the copy into ``build/ring_hough_eco/synth/``.
 
+The layout of the change is built on the frozen routed database, which these
+rules read and never make. Each rule can be run alone, after the ones it needs.
+
+=====================  ==========================================================
+Rule                   Result
+=====================  ==========================================================
+``eco-plan``           the spare cells, tapped nets, clock leaves and scan links
+``eco-layout``         the rewired and rerouted DEF and its netlist
+``eco-timing``         every loop's setup slack before and after, the whole
+                       design's setup and hold, and slew, capacitance and fanout
+``eco-gds``            the changed GDS, streamed and filled as the frozen one
+``check-xor``          every front-end layer against the frozen GDS
+``eco-spares``         both spare checks on the changed layout
+``eco-check-scan``     the floorplan and scan check, with the used spare flops
+``eco-equivalence``    the changed netlist against the patched RTL
+``eco-scan-sim``       the scan shift simulation through the rewired chains
+=====================  ==========================================================
+
 The sign-off configuration ``signoff/ring_hough_eco.toml`` includes the same
 locked limits under the name ``ring_hough-eco``, a variant of ``ring_hough``.
-So far it holds the function checks' settings, the files that the layout of
-the change will give, a frozen table against the frozen database
-(``build/ring_hough/eco/ring_hough.def``: ports, pins, pin order, outline,
-placement and base layers) and goals of no cell added, moved or removed.
+It holds the function checks' settings, the files of the changed layout, a
+frozen table against the frozen database (``build/ring_hough/eco/ring_hough.def``:
+ports, pins, pin order, outline, placement and base layers), goals of no cell
+added, moved or removed, and a fault that moves one cell of the changed GDS,
+which the front-end comparison must catch.
 
 Status
 ------
 
-``signoff run signoff/ring_hough_eco.toml --only
-lock,design,bench,coverage,mutants`` passes lock and design. The bench fails
-in the runs ``saturation`` and ``reset_stages``, because the frozen testbench
-fails any word with bit 63 set and both runs clamp. Coverage and mutants can't
-run while a bench run fails. The testbench change is a second patch in this
-folder, which the same rules apply. The layout of the change is not built yet.
+The figures below come from the layout of the change on the frozen database
+with spare groups at a 130 um pitch.
+
+=======================================  =====================================
+Check                                    Result
+=======================================  =====================================
+router and antenna violations            0 and 0
+cells added, moved or removed            0, 0, 0
+front-end layers against the frozen GDS  7 layers, 0 shapes differ
+complete unused group within 150 um      every cell, the farthest at 149.8 um
+unused cell of each kind within 150 um   every cell and kind, at most 146.2 um
+carry taps (32)                          28 within 50 um, the longest 84.6 um
+equivalence with the patched netlist     equal (solver, checker and sign-off)
+scan chains and shift simulation         999 or 1000 flip-flops, passes
+setup at the slow corner                 +0.181 ns (frozen +0.302 ns)
+hold at the fast corner                  +0.071 ns (frozen +0.068 ns)
+slew, capacitance and fanout violations  0, 0, 0
+=======================================  =====================================
+
+Every read-increment-write loop keeps positive setup slack at the slow corner
+on extracted routes. The loops lose 0.028 to 0.260 ns to the taps.
+
+======================  ===========  ============
+Loop                    Frozen (ns)  Changed (ns)
+======================  ===========  ============
+``u_axis.g_bank[0]``    1.488        1.460
+``u_axis.g_bank[1]``    0.607        0.531
+``u_axis.g_bank[2]``    1.567        1.448
+``u_axis.g_bank[3]``    1.599        1.380
+``u_center.g_bank[0]``  2.150        1.892
+``u_center.g_bank[1]``  1.393        1.313
+``u_center.g_bank[2]``  1.757        1.715
+``u_center.g_bank[3]``  1.566        1.494
+``u_center.g_bank[4]``  1.535        1.458
+``u_center.g_bank[5]``  1.411        1.300
+``u_center.g_bank[6]``  1.764        1.504
+``u_center.g_bank[7]``  1.649        1.419
+======================  ===========  ============
+
+The first layout of the change had one register for each accumulator pair at
+the channel mouth, which missed setup by 1.906 ns (A0/A1) and 0.129 ns (A2/A3).
+With a register for each byte position, the layout still missed by 1.273 ns
+while the plan measured distances in straight lines. The reports showed why:
+the byte registers and the OR of the eight stood across the A1 and A3 macros
+from half their inputs, and single-strength NORs drove the detours round the
+macros' ends (up to 190 fF, slews up to 2.4 ns). The plan now measures routes
+round the macros, places each byte register half way along its route, drives
+those routes from MUXes and puts relays on the long nets of the OR.
+
+The worst setup path of the changed layout ends at the histogram register of
+H6/H7 (``u_center.pair_clamp[3]``, +0.181 ns), whose logic this step did not
+change. The accumulator byte registers have +0.399 to +1.552 ns and the axis
+part +0.664 ns. The worst hold path is a frozen one, to a memory pin in H1.
+
+Two taps of a histogram bank's valid signal (``u_center.g_bank[3]`` and
+``[5]``) reach their spare MUX only round the end of a macro, about 540 and
+570 um along the route. Valid settles early in the cycle and every loop keeps
+its slack, but these taps are longer than the 150 um budget of a tap. They
+were chosen the same way before the plan measured routes, when they counted
+as under 200 um.

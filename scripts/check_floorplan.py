@@ -211,6 +211,8 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used-spare-flops", action="store_true",
+                        help="after a change built from spares: the spare flops that it uses belong on the chains")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -290,11 +292,26 @@ def main():
     # scan: every flop a scan flop, then eight chains within one flop of equal length
     plain = [name for name, component in design["components"].items() if re.match(r"sg13g2_df", component["master"])]
     expect(not plain, f"{len(plain)} flops have no scan input, such as {plain[:3]}")
-    # spare flops stay off the chains; no chain ends on a synchronizer's stage
+    # Spare flops stay off the chains, unless a change uses them: such a flop has its data input off the tie
+    # cell of its group and must be on a chain. No chain ends on a synchronizer's stage.
     chains = trace_chains(design, masters)
     wanted = int(settings["SCAN_CHAINS"])
-    flops = sum(1 for name, component in design["components"].items()
-                if re.match(r"sg13g2_sdf", component["master"]) and not SPARE.match(name))
+    scan_flops = {name for name, component in design["components"].items()
+                  if re.match(r"sg13g2_sdf", component["master"]) and not SPARE.match(name)}
+    if arguments.used_spare_flops:
+        tied = {net for net, terminals in design["nets"].items()
+                if any(re.match(r"sg13g2_tie(lo|hi)$", design["components"].get(instance, {}).get("master", ""))
+                       for instance, _ in terminals)}
+        data = {instance: net for net, terminals in design["nets"].items() for instance, pin in terminals if pin == "D"}
+        used = {name for name, component in design["components"].items()
+                if SPARE.match(name) and re.match(r"sg13g2_sdf", component["master"]) and data.get(name) not in tied}
+        on_chains = {member for members, _ in chains.values() for member in members}
+        expect(used <= on_chains, f"used spare flops off the chains: {sorted(used - on_chains)[:5]}")
+        stray = sorted(name for name in on_chains if SPARE.match(name) and name not in used)
+        expect(not stray, f"unused spare flops on the chains: {stray[:5]}")
+        scan_flops |= used
+        notes.append(f"{len(used)} used spare flops")
+    flops = len(scan_flops)
     if not any(flops for flops, _ in chains.values()):
         notes.append(f"{flops} scan flops, chains not stitched yet")
     else:

@@ -36,11 +36,64 @@ def centre(component, masters):
     return component["x"] + width / 2, component["y"] + height / 2
 
 
+def unused(name, components, pins, driver, design):
+    """A spare cell with every input on a tie cell, the flop's clock aside, and every output open."""
+    tied = 0
+    for pin, net in pins[name]:
+        if pin in OUTPUTS:
+            if len(design["nets"][net]) > 1:
+                return False
+        elif pin != "CLK":
+            if net not in driver:
+                return False
+            tied += 1
+    return tied >= INPUTS[re.sub(r"_\d+$", "", components[name]["master"])]
+
+
+def check_unused(groups, components, pins, driver, design, masters, spacers, reach):
+    places = {kind: [] for kind in KINDS}
+    used = 0
+    for members in groups.values():
+        for kind, name in members.items():
+            if unused(name, components, pins, driver, design):
+                places[kind].append(centre(components[name], masters))
+            else:
+                used += 1
+    faults = [f"no unused {kind} is left" for kind, found in places.items() if not found]
+    worst = {kind: (0.0, None) for kind in KINDS}
+    cells = 0
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None or master["block"] or component["master"] in spacers or SPARE.match(name):
+            continue
+        cells += 1
+        x, y = centre(component, masters)
+        for kind, found in places.items():
+            if found:
+                distance = min(math.hypot(x - spare_x, y - spare_y) for spare_x, spare_y in found)
+                if distance > worst[kind][0]:
+                    worst[kind] = (distance, (name, x, y))
+    print(f"{sum(len(members) for members in groups.values())} spare cells in {len(groups)} groups, {used} used; "
+          f"{cells} cells; reach {reach:.0f} um")
+    for kind, (distance, cell) in worst.items():
+        if cell is None:
+            continue
+        print(f"unused {kind}: the farthest cell {distance:.1f} um away ({cell[0]} at {cell[1]:.1f}, {cell[2]:.1f} um)")
+        if distance > reach:
+            faults.append(f"{cell[0]} lies {distance:.1f} um from the nearest unused {kind}, over {reach:.0f} um")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("spare check failed" if faults else "spare check passed")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--unused", action="store_true",
+                        help="after a change built from spares: each kind's unused cells must reach every cell")
     arguments = parser.parse_args()
 
     reach = float(read_settings(arguments.settings)["SPARE_REACH"])
@@ -67,25 +120,32 @@ def main():
         if match and match[3] in KINDS:
             groups.setdefault((int(match[1]), int(match[2])), {})[match[3]] = name
 
-    # a group is complete with all six kinds, every input on a tie cell (the flop's clock may be on the tree)
-    # and every output open
-    complete = {}
+    if arguments.unused:
+        return check_unused(groups, components, pins, driver, design, masters, spacers, reach)
+
+    # A group is complete with all six kinds, every input on a tie cell (the flop's clock may be on the tree)
+    # and every output open. A cell whose output drives logic belongs to a change and leaves its group incomplete,
+    # while a cell with an input off its tie and an open output is a fault.
+    complete, used = {}, []
     for key, members in sorted(groups.items()):
         missing = sorted(set(KINDS) - set(members))
         wrong = [kind for kind, name in members.items() if not re.match(KINDS[kind], components[name]["master"])]
         loose, driven = [], []
         for name in members.values():
-            for pin, net in pins[name]:
-                if pin in OUTPUTS:
-                    if len(design["nets"][net]) > 1:
-                        driven.append(f"{name}/{pin}")
-                elif pin != "CLK" and net not in driver:
-                    loose.append(f"{name}/{pin}")
+            outputs = [net for pin, net in pins[name] if pin in OUTPUTS and len(design["nets"][net]) > 1]
+            if outputs:
+                driven.append(name)
+                continue
+            loose.extend(f"{name}/{pin}" for pin, net in pins[name]
+                         if pin not in OUTPUTS and pin != "CLK" and net not in driver)
             tied = sum(1 for pin, net in pins[name] if pin not in OUTPUTS and pin != "CLK" and net in driver)
             if tied < INPUTS[re.sub(r"_\d+$", "", components[name]["master"])]:
                 loose.append(f"{name} has {tied} inputs tied")
-        if missing or wrong or loose or driven:
-            faults.append(f"group {key}: missing {missing}, wrong masters {wrong}, untied {loose[:3]}, driven {driven[:3]}")
+        if missing or wrong or loose:
+            faults.append(f"group {key}: missing {missing}, wrong masters {wrong}, untied {loose[:3]}")
+            continue
+        if driven:
+            used.append(key)
             continue
         points = [centre(components[name], masters) for name in members.values()]
         complete[key] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
@@ -108,7 +168,8 @@ def main():
             worst, worst_cell = distance, (name, x, y)
     far = worst > reach
 
-    print(f"{len(groups)} spare groups, {len(complete)} complete; {cells} cells, the farthest {worst:.1f} um from a group"
+    print(f"{len(groups)} spare groups, {len(complete)} complete and unused, {len(used)} used; {cells} cells, "
+          f"the farthest {worst:.1f} um from a complete group"
           f" ({worst_cell[0]} at {worst_cell[1]:.1f}, {worst_cell[2]:.1f} um); reach {reach:.0f} um")
     for fault in faults:
         print(f"FAIL {fault}")

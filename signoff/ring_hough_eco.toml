@@ -7,7 +7,7 @@ variant = "eco"
 
 [files]
 synth = "build/ring_hough_eco/synth/ring_hough.v"
-def = "build/ring_hough_eco/eco/ring_hough.def"
+def = "build/ring_hough_eco/layout/ring_hough.def"
 gds = "build/ring_hough_eco/final/ring_hough.gds"
 
 [[macro]]
@@ -21,6 +21,42 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ring_hough_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ring_hough_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ring_hough_shift.sdc"]
+
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[decks]
+extra_rules = false
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in the test modes every flop takes rst_n directly through the reset bypass, and the tester changes it only while the clock is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "memory-test start from the chip, an asynchronous pin into a two-flop synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -64,3 +100,20 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# the hand-off views of the changed database, committed as make views writes them
+[[rebuilt]]
+committed = "views/ring_hough.lef"
+built = "build/ring_hough/views/ring_hough.lef"
+
+[[rebuilt]]
+committed = "views/ring_hough_*.lib"
+built = "build/ring_hough/views/ring_hough_*.lib"
+
+# the front-end comparison fails once on a changed layout with one cell moved
+[[fault]]
+name = "eco_cell_moved"
+build = "python3 tests/faults/damage_gds.py move-cell build/ring_hough_eco/final/ring_hough.gds ring_hough sg13g2_nand2_1 0.48"
+command = "klayout -b -r scripts/xor_gds.py -rd layer_properties=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd first_gds=build/ring_hough/final/ring_hough.gds -rd second_gds=build/ring_hough_eco/final/ring_hough.gds -rd design=ring_hough -rd threads=4"
+says = "FAIL GatPoly.drawing"
+needs = ["build/ring_hough/final/ring_hough.gds", "build/ring_hough_eco/final/ring_hough.gds"]
