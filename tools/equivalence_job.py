@@ -18,6 +18,7 @@ parser.add_argument("--scan-data", required=True)
 parser.add_argument("--threads", type=int, required=True)
 parser.add_argument("--budget", type=int, required=True)
 parser.add_argument("--liberty", nargs="+", required=True)
+parser.add_argument("--drop-unused-spare-flops", action="store_true")
 args = parser.parse_args()
 
 design = json.loads(Path(args.design).read_text())
@@ -61,6 +62,13 @@ def feed_scan_data(match):
 
 
 body = re.sub(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s+\(.*?\);", feed_scan_data, body, flags=re.S | re.M)
+
+# A spare flop whose data input is still on its group's tie cell belongs to no function, and the checker would
+# look for its partner in the reference, so it leaves the copy as the scan outputs do.
+if args.drop_unused_spare_flops:
+    body, dropped = re.subn(r"^\s*sg13g2_sdfrbpq?_\d+\s+spare_\d+_\d+_flop\s+\([^;]*?\.D\(spare_\d+_\d+_tie_\w+\)[^;]*?\);\n",
+                            "", body, flags=re.M)
+    print(f"{dropped} unused spare flops left out of the compared netlist")
 (folder / "inputs" / "netlist.v").write_text(header + ");" + body)
 
 constants = dict(item.split("=") for item in args.constants.split())

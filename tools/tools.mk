@@ -20,6 +20,7 @@ EQUIVALENCE_BUDGET = 300
 EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
 EQUIVALENCE_SCAN_OUTPUTS = scan_out
 EQUIVALENCE_SCAN_DATA = scan_in[0]
+EQUIVALENCE_OPTIONS =
 
 # The checker refuses a path through a symbolic link and inputs in its working folder,
 # so it runs in the real folder $(2) with everything it reads in $(2)/inputs.
@@ -35,7 +36,7 @@ $(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
 cp -r $(dir $(NETLIST))stages $(2)/inputs/stages
 python3 tools/equivalence_job.py --design design.json --netlist $(2)/$(DESIGN_NAME).v --folder $(2) \
   --constants "$(EQUIVALENCE_CONSTANTS)" --scan-outputs "$(EQUIVALENCE_SCAN_OUTPUTS)" --scan-data "$(EQUIVALENCE_SCAN_DATA)" \
-  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) --liberty $(SLOW_LIB_FILES)
+  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) --liberty $(SLOW_LIB_FILES) $(EQUIVALENCE_OPTIONS)
 cd $$(realpath $(2)) && { $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; grep -h 'Verdict' eqcheck.log || tail -20 eqcheck.log; exit $$status; }
 endef
@@ -47,3 +48,5 @@ run_stream = $(STREAMER) -b -r
 # the whole sign-off of the final layout
 run_signoff = $(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 SIGNOFF_REPORT = build/signoff/$(DESIGN_NAME)/report.json
+run_signoff_eco = $(SIGNOFF) run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
+SIGNOFF_ECO_REPORT = build/signoff/$(DESIGN_NAME)-eco/report.json
