@@ -166,8 +166,11 @@ check-scan: $(CTS_DEF)
 check-spares: $(CTS_DEF)
 	python3 scripts/check_spares.py --def $(CTS_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
-check-decap: $(CTS_DEF)
-	python3 scripts/check_decap.py --def $(CTS_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+# the decap check also runs on the changed layout, whose DEF is given then
+DECAP_DEF ?= $(CTS_DEF)
+
+check-decap: $(DECAP_DEF)
+	python3 scripts/check_decap.py --def $(DECAP_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # insertion delay, skew and slew at every clock pin of the final database, in every mode and at every corner,
 # on the extracted routes
@@ -175,7 +178,7 @@ CLOCK_DEF ?= $(ECO_DEF)
 CLOCK_SPEF_slow ?= $(BUILD)/eco/eco_slow.spef
 CLOCK_SPEF_fast ?= $(BUILD)/eco/eco_fast.spef
 CLOCK_SPEF_typ ?= $(BUILD)/eco/eco.spef
-CLOCK_REPORTS = $(BUILD)/clock
+CLOCK_REPORTS ?= $(BUILD)/clock
 CLOCK_MODES = func capture shift
 
 check-clock: $(CLOCK_DEF) flow/corners.tcl flow/clock_report.tcl
@@ -291,6 +294,11 @@ $(ECO_NETLIST): $(ECO_DEF)
 include tools/sim.mk
 include eco/eco.mk
 
+# the hand-off views are those of the changed database
+VIEWS_DEF = $(METAL_ECO_DEF)
+VIEWS_NETLIST = $(METAL_ECO_NETLIST)
+VIEWS_GDS = $(METAL_ECO_GDS)
+
 # the ECO's DEF streamed with the kit's cell and SRAM layouts, then metal fill; the front end meets its density unfilled
 STREAM_GDS = $(BUILD)/gds/$(DESIGN_NAME).gds
 STREAM_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -332,25 +340,30 @@ drc: $(FINAL_GDS)
 	  python3 scripts/drc_counts.py $(BUILD)/drc && exit $$status
 
 # static drop at a multiple of the workload's power, fed at the supply pins alone
-IR_DROP_REPORT = $(BUILD)/ir_drop/ir_drop.rpt
+IR_DROP_DEF ?= $(ECO_DEF)
+IR_DROP_DIR ?= $(BUILD)/ir_drop
+IR_DROP_REPORT = $(IR_DROP_DIR)/ir_drop.rpt
 
-$(BUILD)/ir_drop/inputs.sha: $(ECO_DEF) FORCE
-	$(call stamp,$(ECO_DEF) $(FUNC_SDC) flow/config.mk flow/ir_drop.tcl)
+$(IR_DROP_DIR)/inputs.sha: $(IR_DROP_DEF) FORCE
+	$(call stamp,$(IR_DROP_DEF) $(FUNC_SDC) flow/config.mk flow/ir_drop.tcl)
 
-$(IR_DROP_REPORT): $(BUILD)/ir_drop/inputs.sha
-	INPUT_DEF=$(ECO_DEF) REPORT=$@ REPORT_DIR=$(@D) \
+$(IR_DROP_REPORT): $(IR_DROP_DIR)/inputs.sha
+	INPUT_DEF=$(IR_DROP_DEF) REPORT=$@ REPORT_DIR=$(@D) \
 	  $(run_layout) -log $(@D)/ir_drop.log flow/ir_drop.tcl > /dev/null || { tail -20 $(@D)/ir_drop.log; exit 1; }
 
 ir_drop: $(IR_DROP_REPORT)
 	python3 scripts/ir_drop.py --report $(IR_DROP_REPORT) --power-mw $(WORKLOAD_POWER_MW) \
 	  --scale $(IR_DROP_POWER_SCALE) --limit-pct $(IR_DROP_LIMIT) --supply $(SUPPLY_VOLTAGE)
 
-# The project's own checks run first, since sign-off's faults check plants its mistakes in their reports and
-# netlists; the static drop is then taken at the workload's power from the sign-off report.
+# Sign-off of the frozen design and of the metal-only change on it. The project's own checks run first in
+# each, since sign-off's faults check plants its mistakes in their reports and netlists, and the static drop
+# is then taken at the workload's power from that sign-off's report.
 SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-spares check-decap scan-sim xprop-sim bist-sim margins
 
-.PHONY: signoff
-signoff: $(FINAL_GDS) $(IR_DROP_REPORT) views
+.PHONY: signoff signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: $(FINAL_GDS) $(IR_DROP_REPORT)
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST_STAGE=eco || status=1; \
@@ -358,6 +371,29 @@ signoff: $(FINAL_GDS) $(IR_DROP_REPORT) views
 	$(run_signoff) || status=1; \
 	power=$$(python3 scripts/report_figure.py $(SIGNOFF_REPORT) power_mw) || status=1; \
 	$(MAKE) --no-print-directory ir_drop WORKLOAD_POWER_MW=$${power:-missing} || status=1; \
+	exit $$status
+
+# the changed layout's checks: chains, spares, decap, front-end layers, clock, timing of the loops, the proof
+# of its netlist, and the netlist simulations
+ECO_CHECKS = eco-check-scan eco-spares check-xor eco-timing eco-equivalence eco-scan-sim
+ECO_CLOCK_SETTINGS = CLOCK_DEF=$(METAL_ECO_DEF) CLOCK_REPORTS=$(PATCHED_BUILD)/clock \
+  CLOCK_SPEF_slow=$(METAL_ECO_TIMING)/metal_eco_slow.spef CLOCK_SPEF_fast=$(METAL_ECO_TIMING)/metal_eco_fast.spef \
+  CLOCK_SPEF_typ=$(METAL_ECO_SPEF)
+ECO_SIM_SETTINGS = NETLIST_STAGE=final SIM_NETLIST=$(METAL_ECO_NETLIST) SIM_RUN_DIR=$(PATCHED_BUILD)/sim
+ECO_IR_SETTINGS = IR_DROP_DEF=$(METAL_ECO_DEF) IR_DROP_DIR=$(PATCHED_BUILD)/ir_drop
+
+signoff-eco: $(METAL_ECO_GDS) views
+	@status=0; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-clock $(ECO_CLOCK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory check-decap DECAP_DEF=$(METAL_ECO_DEF) || status=1; \
+	$(MAKE) --no-print-directory xprop-sim bist-sim $(ECO_SIM_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory $(PATCHED_BUILD)/ir_drop/ir_drop.rpt $(ECO_IR_SETTINGS) || status=1; \
+	$(run_signoff_eco) || status=1; \
+	power=$$(python3 scripts/report_figure.py $(SIGNOFF_ECO_REPORT) power_mw) || status=1; \
+	$(MAKE) --no-print-directory ir_drop $(ECO_IR_SETTINGS) WORKLOAD_POWER_MW=$${power:-missing} || status=1; \
 	exit $$status
 
 # hand-off views of the last database; a later stage points these three at its own

@@ -80,15 +80,6 @@ module = "rh_skid"
 text = ["if (spare_valid & accept) begin"]
 reason = "in_ready is registered from a level that already counts the word accepted in the same cycle, so no word is accepted while both entries are full"
 
-# hand-off views, committed as make views writes them
-[[rebuilt]]
-committed = "views/ring_hough.lef"
-built = "build/ring_hough/views/ring_hough.lef"
-
-[[rebuilt]]
-committed = "views/ring_hough_*.lib"
-built = "build/ring_hough/views/ring_hough_*.lib"
-
 # the project's own checks, each failing once on a planted mistake
 [[fault]]
 name = "floorplan_macro_moved"
