@@ -383,7 +383,7 @@ ECO_SIM_SETTINGS = NETLIST_STAGE=final SIM_NETLIST=$(METAL_ECO_NETLIST) SIM_RUN_
 ECO_IR_SETTINGS = IR_DROP_DEF=$(METAL_ECO_DEF) IR_DROP_DIR=$(PATCHED_BUILD)/ir_drop
 
 # The change's rules read the frozen database without making it, so a clean build makes that first.
-$(METAL_ECO_DIR)/inputs.sha: | $(ECO_DEF) $(ECO_NETLIST) $(GLOBAL_ROUTE_GUIDE)
+$(METAL_ECO_DIR)/inputs.sha: | $(ECO_DEF) $(ECO_NETLIST) $(GLOBAL_ROUTE_DEF)
 $(METAL_ECO_TIMING)/frozen_inputs.sha: | $(ECO_DEF)
 check-xor: | $(FINAL_GDS)
 
