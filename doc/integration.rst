@@ -67,14 +67,14 @@ Clock
 The insertion delay from the ``clk`` pin to every clock pin of a register or
 a macro is at most 3.0 ns, and the skew among them at most 0.6 ns, at every
 corner. Both engines and the concentrator are built to these figures, so that
-the top balances them without delay cells. In run signoff-5 the insertion
-delay is 2.015 to 2.531 ns at the slow corner (skew 0.516 ns), 1.242 to
-1.568 ns at the typical (0.326 ns) and 0.816 to 1.030 ns at the fast corner
-(0.214 ns), over every register and macro clock pin of the final database, on
-its extracted wires and with the 5% derate on every arrival, in each of the
+the top balances them without delay cells. In run signoff-6 the insertion
+delay of the hand-off database is 2.038 to 2.581 ns at the slow corner (skew
+0.543 ns), 1.254 to 1.599 ns at the typical (0.345 ns) and 0.819 to 1.049 ns
+at the fast corner (0.230 ns), over every register and macro clock pin, on
+the extracted wires and with the 5% derate on every arrival, in each of the
 func, capture and shift modes. These are the figures that the chip can rely
 on. Sign-off's own skew figure, over the register clock pins alone, is
-0.406 ns in the same run, since the SRAM clock pins set the early end of the
+0.459 ns in the same run, since the SRAM clock pins set the early end of the
 spread.
 
 Reset
@@ -127,8 +127,9 @@ capture    1                0            scan capture, with reset from the pin
 shift      1                1            scan shift
 =========  ===============  ===========  ======================================
 
-Every flip-flop of the block is on one of eight scan chains of equal length,
-from ``scan_in[i]`` to ``scan_out[i]``. In ``test_mode`` the reset
+Every flip-flop of the block is on one of eight scan chains, from
+``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by one flip-flop at
+most (999 or 1000 flip-flops in the hand-off database). In ``test_mode`` the reset
 synchronizer is bypassed and the flip-flops take ``rst_n`` directly, so
 ``rst_n`` must be held high during shift. The SRAMs are not on the chains, but
 the memory test's fail map is.
@@ -149,9 +150,13 @@ must be loaded again and TABLE_VALID sent, as after reset.
 Candidate word bit 63
 ---------------------
 
-Bit 63 of the candidate word reads 0. A later metal-only change drives it with
-a per-event flag that is set when a vote of the event clamps at 255. The
-fitter must not rely on the bit reading 0.
+The hand-off database carries the metal-only change made after freeze, which
+drives bit 63 of every candidate word with the event's saturation flag, as the
+interface document specifies. The flag is set in every word of an event,
+the empty word included, when any vote of the event in either stage was lost
+to a counter at 255. The change was built from spare cells on the frozen
+layout: no cell was added, moved or removed, every front-end layer is equal to
+the frozen one, and the ports, pins and outline are unchanged.
 
 Kit layouts
 -----------
@@ -169,11 +174,8 @@ run will show them wherever this SRAM is used.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the last database into
-``build/ring_hough/views/``. That database is the ECO stage's DEF and netlist
-with the filled GDS, until the metal-only change gives a new one, to which
-the make variables ``VIEWS_DEF``, ``VIEWS_NETLIST`` and ``VIEWS_GDS`` are then
-pointed. The abstract and the timing models are also committed in
+``make views`` writes the hand-off views of the database after the
+metal-only change into ``build/ring_hough/views/``. The abstract and the timing models are also committed in
 ``views/`` (``make update-views`` copies them there), and sign-off holds the
 committed files equal to the built ones.
 
@@ -222,16 +224,16 @@ clock-to-output.
 ==============================  =================  =================  ====================
 Model                           Cells              SRAMs              Clock tree path (ns)
 ==============================  =================  =================  ====================
-``ring_hough_slow_1p08V_125C``  slow_1p08V_125C    slow_1p08V_125C    1.87 to 2.36
-``ring_hough_typ_1p20V_25C``    typ_1p20V_25C      typ_1p20V_25C      1.15 to 1.46
-``ring_hough_fast_1p32V_m40C``  fast_1p32V_m40C    fast_1p32V_m55C    0.76 to 0.96
+``ring_hough_slow_1p08V_125C``  slow_1p08V_125C    slow_1p08V_125C    1.89 to 2.41
+``ring_hough_typ_1p20V_25C``    typ_1p20V_25C      typ_1p20V_25C      1.16 to 1.49
+``ring_hough_fast_1p32V_m40C``  fast_1p32V_m40C    fast_1p32V_m55C    0.76 to 0.98
 ==============================  =================  =================  ====================
 
 The kit has no SRAM view at -40 C, so the fast model takes the SRAMs' view at
 -55 C. The clock tree path runs from ``clk`` to every register and macro clock
 pin at zero input slew, on the extracted wires without the derate, and the
-figures above are those of the models that run signoff-5 rebuilt and
-compared with the committed ones. They are smaller than those of section
+figures above are those of the models that run signoff-6 rebuilt from the
+changed database and compared with the committed ones. They are smaller than those of section
 Clock, which include the derate and the clock port's driver.
 
 A model holds the setup and hold of every input against the rising edge of
@@ -239,7 +241,7 @@ A model holds the setup and hold of every input against the rising edge of
 period and pulse width of ``clk``, the pin capacitances and the transition and
 load limits. The minimum period stands for the paths inside the block, the
 SRAM read paths among them, which the block's own sign-off closes with the
-kit's SRAM Liberty as it is. It is 7.20 ns in the slow model and includes
+kit's SRAM Liberty as it is. It is 7.32 ns in the slow model and includes
 the setup uncertainty of 0.23 ns. A model leaves out:
 
 - the test modes, since ``test_mode`` and ``scan_en`` are held at 0 and have

@@ -216,9 +216,16 @@ While ``cand_ready`` is low the output holds its word, and the axis stage,
 the center stage and finally ``hit_ready`` stop in turn. The axis vote
 and the argmax share one gated clock.
 
-Bit 63 of the candidate word reads 0 from a register of its own. It is kept
-for a later metal-only change that drives it, from spare cells, with a
-per-event flag set by every clamped add of the event.
+Bit 63 of the candidate word reads 0 from a register of its own in the
+frozen design. The metal-only change after freeze drives it from spare cells
+with the per-event saturation flag of the interface document. The banks'
+clamps are registered in facing pairs (one register for each histogram pair
+and one for each byte position of an accumulator pair), ORed into a sticky
+center part and axis part, and the center part is copied at the end of the
+peak readout and travels with the event record. Each word takes the OR of the
+record's copy and the axis part when it is issued, and bit 63 travels with it
+through both entries of the output buffer. The change is kept as a patch in
+``eco/`` and built by a script on the frozen database (``eco/README.rst``).
 
 Control and clear sweep
 -----------------------
@@ -534,13 +541,16 @@ memory test controller             from the start of a test to its end
 =================================  ==============================================
 
 Every flip-flop is a mux-scan flip-flop with asynchronous reset. The flip-flops
-are stitched into eight chains of equal length, by placement, after the first
-global placement, between ``scan_in`` and ``scan_out`` on the south edge. The
-SRAMs are not on the chains, since memory test covers them, but the fail map
-is. The synthesized design has 7,978 flip-flops, so the chains hold 997 or
-998 flip-flops each, and one load takes 998 x 40 ns = 39.9 us. Until the chains
-are stitched, the RTL drives ``scan_out`` with 0. The scan shift simulation of
-run signoff-5 shifts a pattern through all eight chains of the final netlist.
+are stitched into eight chains, equal in length within one flip-flop, by
+placement, after the first global placement, between ``scan_in`` and
+``scan_out`` on the south edge. The SRAMs are not on the chains, since memory
+test covers them, but the fail map is. The synthesized design has 7,978
+flip-flops, so the chains hold 997 or 998 flip-flops each, and one load takes
+998 x 40 ns = 39.9 us. The metal-only change adds its 17 spare flip-flops to
+the chains, which then hold 999 or 1000. Until the chains are stitched, the
+RTL drives ``scan_out`` with 0. The scan shift simulation shifts a pattern
+through all eight chains of the final netlist, of the frozen and of the
+changed design (run signoff-6).
 
 Floorplan
 =========

@@ -200,8 +200,10 @@ which the front-end comparison must catch.
 Status
 ------
 
-The figures below come from the layout of the change on the frozen database
-with spare groups at a 130 um pitch.
+The figures below come from the layout of the change in run signoff-6, on the
+frozen database with spare groups at a 130 um pitch. Sign-off of the changed
+design passed in the same run, with setup +0.211 ns and hold +0.054 ns by its
+own extraction.
 
 =======================================  =====================================
 Check                                    Result

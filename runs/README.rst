@@ -20,6 +20,8 @@ signoff-3     5089187   sign-off                +0.289  0       +0.047  0       
 spares-1      a30b0a5   ECO, sign-off timing    +0.294  0       +0.048  0         --     --
 signoff-4     022522b   sign-off, one fault     +0.294  0       +0.048  0         0      906,913
 signoff-5     d04d55a   sign-off, PASS          +0.294  0       +0.048  0         0      906,913
+metal-1       ae418b5   changed layout          +0.181  0       +0.071  0         --     906,913
+signoff-6     e76f38c   sign-off, both PASS     +0.211  0       +0.054  0         0      906,913
 ============  ========  ======================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -30,4 +32,6 @@ parasitics and propagated clocks. Both are 8-lane builds; the block has 4
 lanes from commit a6a8210 on. bench-1 to bench-3 record the testbench, mutant
 and coverage runs, which are not layout runs. clock-1 and spares-1 ran
 sign-off's clocks, slack and electrical groups only. signoff-4 and signoff-5
-ran ``make signoff`` on a clean checkout.
+ran ``make signoff`` on a clean checkout, and signoff-6 did so for the
+frozen design and the design after the metal-only change (its row gives the
+changed design). metal-1 gives the project's timing of the changed layout.

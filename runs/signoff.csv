@@ -19,3 +19,23 @@ ring_hough,setup_slack_ns,0.293983
 ring_hough,synth_cells,38584
 ring_hough,timed_endpoints,76636
 ring_hough,wire_length_um,2.88293e+06
+ring_hough-eco,bench_axis_cycles,2185.55
+ring_hough-eco,bench_center_cycles_per_hit,16
+ring_hough-eco,bench_event_period_cycles,3611.55
+ring_hough-eco,bench_vote_lanes,4
+ring_hough-eco,bench_window_end_ns,297345
+ring_hough-eco,bench_window_start_ns,88432.5
+ring_hough-eco,cell_area_um2,906913
+ring_hough-eco,center_stage_load,1
+ring_hough-eco,core_area_um2,3.43909e+06
+ring_hough-eco,die_area_um2,3.49628e+06
+ring_hough-eco,excepted_endpoints,31992
+ring_hough-eco,exceptions,12
+ring_hough-eco,hold_slack_ns,0.05371
+ring_hough-eco,max_delays_ns,23.75
+ring_hough-eco,period_ns,7.5
+ring_hough-eco,power_mw,67.8854
+ring_hough-eco,setup_slack_ns,0.211369
+ring_hough-eco,synth_cells,38605
+ring_hough-eco,timed_endpoints,76789
+ring_hough-eco,wire_length_um,2.91547e+06
