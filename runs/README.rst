@@ -22,6 +22,7 @@ signoff-4     022522b   sign-off, one fault     +0.294  0       +0.048  0       
 signoff-5     d04d55a   sign-off, PASS          +0.294  0       +0.048  0         0      906,913
 metal-1       ae418b5   changed layout          +0.181  0       +0.071  0         --     906,913
 signoff-6     e76f38c   sign-off, both PASS     +0.211  0       +0.054  0         0      906,913
+release-1     e76f38c   release, both PASS      +0.211  0       +0.054  0         0      906,913
 ============  ========  ======================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
