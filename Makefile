@@ -294,6 +294,15 @@ $(ECO_NETLIST): $(ECO_DEF)
 include tools/sim.mk
 include eco/eco.mk
 
+# the picture of the hand-off layout, routed, for the README
+FINAL_IMAGE ?= doc/images/$(DESIGN_NAME)_final.png
+
+.PHONY: final-image
+final-image: $(FINAL_IMAGE)
+$(FINAL_IMAGE): $(METAL_ECO_DEF) flow/image.tcl
+	@mkdir -p $(@D)
+	INPUT_DEF=$(METAL_ECO_DEF) IMAGE=$@ $(run_viewer) -log $(PATCHED_BUILD)/final_image.log flow/image.tcl > /dev/null
+
 # the hand-off views are those of the changed database
 VIEWS_DEF = $(METAL_ECO_DEF)
 VIEWS_NETLIST = $(METAL_ECO_NETLIST)

@@ -169,7 +169,10 @@ layout (the locus table): 1,024 Metal1 pin vertices off the 5 nm grid, each
 counted once in the cell and once where the block places it. They belong to
 the kit's layout, and no wiring of the block touches them. Sign-off's DRC
 treats the SRAMs as black boxes and does not report them. The chip's own DRC
-run will show them wherever this SRAM is used.
+run will show them wherever this SRAM is used. The same deck's main rules on
+the filled GDS of the hand-off database (run drc-1) report these 2,048 markers
+and no other. Its extra rules were run too, but had not finished when the
+hand-off was made, so they are unchecked.
 
 Hand-off views
 --------------

@@ -23,6 +23,7 @@ signoff-5     d04d55a   sign-off, PASS          +0.294  0       +0.048  0       
 metal-1       ae418b5   changed layout          +0.181  0       +0.071  0         --     906,913
 signoff-6     e76f38c   sign-off, both PASS     +0.211  0       +0.054  0         0      906,913
 release-1     e76f38c   release, both PASS      +0.211  0       +0.054  0         0      906,913
+drc-1         e76f38c   kit deck, extra rules   --      --      --      --        2,048  --
 ============  ========  ======================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -36,3 +37,5 @@ sign-off's clocks, slack and electrical groups only. signoff-4 and signoff-5
 ran ``make signoff`` on a clean checkout, and signoff-6 did so for the
 frozen design and the design after the metal-only change (its row gives the
 changed design). metal-1 gives the project's timing of the changed layout.
+drc-1 counts the kit's deck's markers on the changed GDS, all inside the
+kit's 256x64 SRAM layout; its extra rules did not finish.
