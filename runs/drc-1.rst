@@ -15,7 +15,7 @@ locus table). They are the kit's, as in route-1, and none lies in the block's
 own wiring. The integration notes list them.
 
 The extra rules (``sg13g2_maximal.drc``, deep mode, one process) started at
-16:20 and had not finished at 19:00, after about 2 h 40 min, when this record
+16:20 and had not finished at 19:02, after 2 h 42 min, when this record
 was written, and the session's end stops it. Its result is therefore not
 known: the extra rules are not checked, and a marker in the block's own wiring
 that only they would find cannot be ruled out. A run of the extra rules on the
