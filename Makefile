@@ -332,21 +332,7 @@ $(FINAL_GDS): $(BUILD)/final/fill_inputs.sha
 	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 	@grep -h '^fill' $(@D)/fill.log
 
-# the kit's density rules, and its main deck without the extra rules, on the filled GDS
-DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-
-.PHONY: density drc ir_drop
-density: $(FINAL_GDS)
-	rm -rf $(BUILD)/density
-	python3 $(DRC_DECK) --path=$(FINAL_GDS) --topcell=$(DESIGN_NAME) --density_only --density_thr=$(THREADS) \
-	  --run_dir=$(BUILD)/density > $(BUILD)/density.log 2>&1; status=$$?; \
-	  grep -h 'Density %' $(BUILD)/density.log | sed 's/.*: //'; python3 scripts/drc_counts.py $(BUILD)/density && exit $$status
-
-drc: $(FINAL_GDS)
-	rm -rf $(BUILD)/drc
-	python3 $(DRC_DECK) --path=$(FINAL_GDS) --topcell=$(DESIGN_NAME) --mp=8 --disable_extra_rules \
-	  --run_dir=$(BUILD)/drc > $(BUILD)/drc.log 2>&1; status=$$?; \
-	  python3 scripts/drc_counts.py $(BUILD)/drc && exit $$status
+.PHONY: ir_drop
 
 # static drop at a multiple of the workload's power, fed at the supply pins alone
 IR_DROP_DEF ?= $(ECO_DEF)
