@@ -16,7 +16,8 @@ FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME).def
 GLOBAL_PLACE_DEF = $(BUILD)/global_place/$(DESIGN_NAME).def
 PLACE_DEF = $(BUILD)/place/$(DESIGN_NAME).def
 PLACED_IMAGE ?= doc/images/$(DESIGN_NAME)_placed.png
-LAYOUT_SCRIPTS = flow/setup.tcl flow/config.mk
+LAYOUT_SCRIPTS = flow/setup.tcl flow/common.tcl flow/config.mk
+CORNER_SCRIPTS = flow/corners.tcl flow/common.tcl
 
 .PHONY: all synth floorplan global_place place ci-flow ci-equivalence early image check-floorplan clean FORCE
 .DELETE_ON_ERROR:
@@ -136,7 +137,7 @@ $(SPARES_DEF): $(BUILD)/spares/inputs.sha
 
 # clock tree, timing repair at both corners, then decap
 $(BUILD)/cts/inputs.sha: $(SPARES_DEF) FORCE
-	$(call stamp,$(SPARES_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/clock_tree.tcl)
+	$(call stamp,$(SPARES_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) flow/clock_tree.tcl)
 
 $(TREE_DEF): $(BUILD)/cts/inputs.sha
 	INPUT_DEF=$(SPARES_DEF) OUTPUT_DEF=$@ CORNERS="$(REPAIR_CORNERS)" \
@@ -152,7 +153,7 @@ $(CTS_DEF): $(BUILD)/cts/decap_inputs.sha
 	@grep -h '^decap' $(@D)/decap.log
 
 # timing with the built tree, one corner a session
-$(BUILD)/cts/timing.rpt: $(CTS_DEF) $(FUNC_SDC) flow/corners.tcl flow/report_corner.tcl
+$(BUILD)/cts/timing.rpt: $(CTS_DEF) $(FUNC_SDC) $(CORNER_SCRIPTS) flow/report_corner.tcl
 	for corner in $(REPAIR_CORNERS); do \
 	  CORNERS=$$corner INPUT_DEF=$(CTS_DEF) SDC=$(FUNC_SDC) REPORT=$(@D)/timing_$$corner.rpt \
 	    $(run_layout) -log $(@D)/report_$$corner.log flow/report_corner.tcl > /dev/null || { tail -20 $(@D)/report_$$corner.log; exit 1; }; \
@@ -181,7 +182,7 @@ CLOCK_SPEF_typ ?= $(BUILD)/eco/eco.spef
 CLOCK_REPORTS ?= $(BUILD)/clock
 CLOCK_MODES = func capture shift
 
-check-clock: $(CLOCK_DEF) flow/corners.tcl flow/clock_report.tcl
+check-clock: $(CLOCK_DEF) $(CORNER_SCRIPTS) flow/clock_report.tcl
 	@mkdir -p $(CLOCK_REPORTS)
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  spef=CLOCK_SPEF_$$corner; \
@@ -201,7 +202,7 @@ print-%:
 MARGIN_CORNERS = slow fast
 
 .PHONY: margins
-margins: $(CLOCK_DEF) flow/corners.tcl flow/report_margins.tcl
+margins: $(CLOCK_DEF) $(CORNER_SCRIPTS) flow/report_margins.tcl
 	@mkdir -p $(BUILD)/margins
 	for mode in $(CLOCK_MODES); do for corner in $(MARGIN_CORNERS); do \
 	  spef=CLOCK_SPEF_$$corner; \
@@ -232,7 +233,7 @@ gds: $(FINAL_GDS)
 # global routing and antenna diodes, with a congestion picture; detailed routing waits for zero overflow
 $(BUILD)/global_route/inputs.sha: $(ROUTE_INPUT_DEF) FORCE
 	$(call stamp,$(ROUTE_INPUT_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) tools/tools.mk flow/global_route.tcl flow/route_layers.tcl \
-	  flow/congestion_image.tcl flow/macros.tcl flow/pins.tcl flow/corners.tcl flow/sram_hold.tcl)
+	  flow/congestion_image.tcl flow/macros.tcl flow/pins.tcl $(CORNER_SCRIPTS) flow/sram_hold.tcl)
 
 $(GLOBAL_ROUTE_DEF): $(BUILD)/global_route/inputs.sha
 	INPUT_DEF=$(ROUTE_INPUT_DEF) OUTPUT_DEF=$@ GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) REPORT_DIR=$(@D) CORNERS="$(REPAIR_CORNERS)" \
@@ -273,7 +274,7 @@ eco: $(ECO_DEF) $(ECO_NETLIST)
 
 $(BUILD)/eco/inputs.sha: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/eco/inputs.sha: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) $(GLOBAL_ROUTE_GUIDE) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/sram_hold.tcl \
+	$(call stamp,$(FINAL_DEF) $(GLOBAL_ROUTE_GUIDE) $(FLOW_SDC) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) flow/sram_hold.tcl \
 	  flow/extract.tcl flow/eco.tcl)
 
 $(ECO_DEF): private THREADS = $(ROUTE_THREADS)
@@ -415,7 +416,7 @@ TYP_CAP_SCALE = 1.0
 views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_LEF) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_LIBS)
 
 $(VIEWS_DIR)/inputs.sha: $(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_GDS) FORCE
-	$(call stamp,$(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_GDS) $(MODE_SDCS) $(LAYOUT_SCRIPTS) flow/corners.tcl \
+	$(call stamp,$(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_GDS) $(MODE_SDCS) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) \
 	  flow/extract.tcl flow/sram_hold.tcl flow/views_abstract.tcl flow/views_timing.tcl scripts/check_abstract.py)
 
 # filled GDS, netlist and the constraints of each mode, as sign-off reads them

@@ -165,20 +165,20 @@ FROZEN_SPEF = $(BUILD)/eco/eco.spef
 .PHONY: eco-timing
 
 $(METAL_ECO_TIMING)/extract_inputs.sha: $(METAL_ECO_DEF) FORCE
-	$(call stamp,$(METAL_ECO_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/corners.tcl flow/sram_hold.tcl flow/extract.tcl)
+	$(call stamp,$(METAL_ECO_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) flow/sram_hold.tcl flow/extract.tcl)
 
 $(METAL_ECO_SPEF): $(METAL_ECO_TIMING)/extract_inputs.sha
 	INPUT_DEF=$(METAL_ECO_DEF) SPEF=$@ REPORT=$(@D)/extract.rpt STEP=metal_eco CORNERS="$(REPAIR_CORNERS)" \
 	  $(run_layout) -log $(@D)/extract.log flow/extract.tcl > /dev/null || { tail -20 $(@D)/extract.log; exit 1; }
 
 $(METAL_ECO_TIMING)/frozen_inputs.sha: FORCE
-	$(call stamp,$(FROZEN_DEF) $(FROZEN_SPEF) $(FUNC_SDC) flow/corners.tcl flow/sram_hold.tcl flow/metal_eco_timing.tcl)
+	$(call stamp,$(FROZEN_DEF) $(FROZEN_SPEF) $(FUNC_SDC) $(CORNER_SCRIPTS) flow/sram_hold.tcl flow/metal_eco_timing.tcl)
 
 $(METAL_ECO_TIMING)/loops_frozen.txt: $(METAL_ECO_TIMING)/frozen_inputs.sha
 	INPUT_DEF=$(FROZEN_DEF) SPEF=$(FROZEN_SPEF) SDC=$(FUNC_SDC) CORNERS="$(REPAIR_CORNERS)" REPORT=$@ \
 	  $(run_layout) -log $(@D)/loops_frozen.log flow/metal_eco_timing.tcl > /dev/null || { tail -20 $(@D)/loops_frozen.log; exit 1; }
 
-$(METAL_ECO_TIMING)/loops_eco.txt: $(METAL_ECO_SPEF) $(FUNC_SDC) flow/corners.tcl flow/sram_hold.tcl flow/metal_eco_timing.tcl
+$(METAL_ECO_TIMING)/loops_eco.txt: $(METAL_ECO_SPEF) $(FUNC_SDC) $(CORNER_SCRIPTS) flow/sram_hold.tcl flow/metal_eco_timing.tcl
 	INPUT_DEF=$(METAL_ECO_DEF) SPEF=$(METAL_ECO_SPEF) SDC=$(FUNC_SDC) CORNERS="$(REPAIR_CORNERS)" REPORT=$@ \
 	  $(run_layout) -log $(@D)/loops_eco.log flow/metal_eco_timing.tcl > /dev/null || { tail -20 $(@D)/loops_eco.log; exit 1; }
 

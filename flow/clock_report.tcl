@@ -1,10 +1,6 @@
 source flow/corners.tcl
 
-read_stage $env(INPUT_DEF)
-set ::clock_tree_built 1
-read_sdc $env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $env(SPEF)
+read_extracted $env(INPUT_DEF) $env(SDC) $env(SPEF)
 
 # late arrivals with the constraints' derate for on-chip variation, as the chip will time the block
 

@@ -115,20 +115,7 @@ foreach net [$block getNets] {
 puts "eco nets rerouted $changed"
 global_route -end_incremental -allow_congestion
 
-detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
-  -output_drc $env(REPORT_DIR)/route_drc.rpt
-set antennas [check_antennas -report_file $env(REPORT_DIR)/antenna.rpt]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-  repair_antennas $env(ANTENNA_CELL) -ratio_margin $env(ANTENNA_MARGIN)
-  detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
-    -output_drc $env(REPORT_DIR)/route_drc.rpt
-  set antennas [check_antennas -report_file $env(REPORT_DIR)/antenna.rpt]
-}
-set report [open $env(REPORT_DIR)/route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
-puts "router violations $violations"
-puts "antenna violations $antennas"
+route_detailed $env(REPORT_DIR) 3
 
 filler_placement $env(FILL_CELLS)
 connect_supplies

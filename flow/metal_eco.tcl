@@ -72,16 +72,8 @@ dict for {name net} $touched {
 puts "metal eco: [llength $eco_connections] pins connected, $created nets created, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
 
-detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
-  -output_drc $env(REPORT_DIR)/route_drc.rpt
-
 # Diodes would add cells, which a metal-only change may not, so antennas are reported and not repaired.
-set antennas [check_antennas -report_file $env(REPORT_DIR)/antenna.rpt]
-set report [open $env(REPORT_DIR)/route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
-puts "router violations $violations"
-puts "antenna violations $antennas"
+route_detailed $env(REPORT_DIR) 0
 
 # the cells and their places as frozen
 set moved 0

@@ -1,25 +1,5 @@
-read_lef $env(TECH_LEF)
-read_lef $env(SC_LEF)
-foreach lef $env(MACRO_LEFS) {
-  read_lef $lef
-}
+source flow/common.tcl
+
 foreach lib $env(SLOW_LIB_FILES) {
   read_liberty $lib
-}
-
-proc read_stage {def} {
-  read_def $def
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_dont_use $::env(DONT_USE_CELLS)
-  connect_supplies
-}
-
-# supplies
-proc connect_supplies {} {
-  add_global_connection -net VDD -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-  add_global_connection -net VDD -pin_pattern {^VDD!$}
-  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-  add_global_connection -net VSS -pin_pattern {^VSS!$}
-  global_connect
 }
