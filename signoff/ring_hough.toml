@@ -34,8 +34,6 @@ sdc = ["constraints/ring_hough_shift.sdc"]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-[decks]
-extra_rules = false
 
 [[crossing]]
 scheme = "reset"
