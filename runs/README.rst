@@ -24,6 +24,9 @@ metal-1       ae418b5   changed layout          +0.181  0       +0.071  0       
 signoff-6     e76f38c   sign-off, both PASS     +0.211  0       +0.054  0         0      906,913
 release-1     e76f38c   release, both PASS      +0.211  0       +0.054  0         0      906,913
 drc-1         e76f38c   kit deck, extra rules   --      --      --      --        2,048  --
+drc-2         fec569c   sign-off DRC, extra     --      --      --      --        0      --
+signoff-7     fec569c   sign-off, both PASS     +0.211  0       +0.054  0         0      906,913
+release-2     fec569c   release, both PASS      +0.211  0       +0.054  0         0      906,913
 ============  ========  ======================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -38,4 +41,8 @@ ran ``make signoff`` on a clean checkout, and signoff-6 did so for the
 frozen design and the design after the metal-only change (its row gives the
 changed design). metal-1 gives the project's timing of the changed layout.
 drc-1 counts the kit's deck's markers on the changed GDS, all inside the
-kit's 256x64 SRAM layout; its extra rules did not finish.
+kit's 256x64 SRAM layout; its extra rules did not finish. drc-2 ran sign-off's
+drc check alone, with the kit's extra rules, on both configurations' GDS
+files (of the same geometry as release 1.0's). signoff-7 ran ``make signoff``
+on a clean checkout with the extra rules in both configurations' DRC, and
+release-2 is release 1.1 on its build.
