@@ -162,17 +162,26 @@ Kit layouts
 -----------
 
 The GDS merges the kit's own layouts of the standard cells and of the four
-SRAM types unchanged. The kit's KLayout DRC deck, run without its extra rules
-on the filled GDS of run route-1, reports 2,048 ``metal1_pin_Offgrid``
-markers, and all of them lie inside the kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-layout (the locus table): 1,024 Metal1 pin vertices off the 5 nm grid, each
-counted once in the cell and once where the block places it. They belong to
-the kit's layout, and no wiring of the block touches them. Sign-off's DRC
-treats the SRAMs as black boxes and does not report them. The chip's own DRC
-run will show them wherever this SRAM is used. The same deck's main rules on
-the filled GDS of the hand-off database (run drc-1) report these 2,048 markers
-and no other. Its extra rules were run too, but had not finished when the
-hand-off was made, so they are unchecked.
+SRAM types unchanged.
+
+The hand-off GDS (the filled layout of the changed database) and the frozen
+one were checked by sign-off's DRC against the kit's KLayout rules: its main
+rules, its extra rules (extra front-end and latch-up rules, back-end rules on
+Metal1 to Metal5, their vias and slots, and fill rules on every metal up to
+TopMetal2) and its density rules, 862 rules in all, with
+no marker on either, in run signoff-7 (release 1.1, commit fec569c) and
+before it in run drc-2. Sign-off's DRC takes the SRAMs as black boxes: it
+checks their pins and the spacing of the block's metal to theirs, not their
+insides. The release run release-2 applied the main and density rules.
+
+Run alone on the whole filled GDS of run route-1, without its extra rules,
+the kit's deck reports 2,048 ``metal1_pin_Offgrid`` markers, and all of them
+lie inside the kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist`` layout (the locus
+table): 1,024 Metal1 pin vertices off the 5 nm grid, each counted once in the
+cell and once where the block places it. They belong to the kit's layout, and
+no wiring of the block touches them. The chip's own DRC run will show them
+wherever this SRAM is used. The same deck's main rules on the filled GDS of
+the hand-off database (run drc-1) report these 2,048 markers and no other.
 
 Hand-off views
 --------------
