@@ -11,7 +11,9 @@ run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(
 export GLOBAL_ROUTE_OPTIONS = -keep_to_tracks
 # heat maps are drawn only with the window system up, here off screen
 run_heat_map = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -no_init -no_splash -threads $(THREADS) -exit
-run_early = $(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+SIGNOFF_NAME ?= $(DESIGN_NAME)
+run_early = $(SIGNOFF) run $(SIGNOFF_CONFIG) --early
 
 # equivalence of a layout's netlist with the RTL, in functional mode
 EQUIVALENCE = eqcheck
@@ -46,7 +48,7 @@ STREAMER = klayout
 run_stream = $(STREAMER) -b -r
 
 # the whole sign-off of the final layout
-run_signoff = $(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
-SIGNOFF_REPORT = build/signoff/$(DESIGN_NAME)/report.json
+run_signoff = $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+SIGNOFF_REPORT = build/signoff/$(SIGNOFF_NAME)/report.json
 run_signoff_eco = $(SIGNOFF) run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
 SIGNOFF_ECO_REPORT = build/signoff/$(DESIGN_NAME)-eco/report.json
