@@ -1,9 +1,17 @@
 include flow/config.mk
+# a derivative's settings override the released ones, and it builds in a folder of its own
+VARIANT ?=
+ifneq ($(VARIANT),)
+VARIANT_SETTINGS = flow/$(VARIANT).mk
+include $(VARIANT_SETTINGS)
+endif
+SETTINGS_FILES = flow/config.mk $(VARIANT_SETTINGS)
 include tools/tools.mk
 
 # a fixed thread count, so that runs repeat exactly
 THREADS ?= 4
 BUILD ?= build/$(DESIGN_NAME)
+DESIGN_JSON ?= design.json
 export THREADS
 
 ifndef RTL_FILES
@@ -16,7 +24,7 @@ FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME).def
 GLOBAL_PLACE_DEF = $(BUILD)/global_place/$(DESIGN_NAME).def
 PLACE_DEF = $(BUILD)/place/$(DESIGN_NAME).def
 PLACED_IMAGE ?= doc/images/$(DESIGN_NAME)_placed.png
-LAYOUT_SCRIPTS = flow/setup.tcl flow/common.tcl flow/config.mk
+LAYOUT_SCRIPTS = flow/setup.tcl flow/common.tcl $(SETTINGS_FILES)
 CORNER_SCRIPTS = flow/corners.tcl flow/common.tcl
 
 .PHONY: all synth floorplan global_place place ci-flow ci-equivalence early image check-floorplan clean FORCE
@@ -30,16 +38,16 @@ floorplan: $(FLOORPLAN_DEF)
 global_place: $(GLOBAL_PLACE_DEF)
 place: $(PLACE_DEF) $(BUILD)/place/timing.rpt
 
-# A stage reruns when the content of its inputs changes: its stamp is rewritten only then.
+# A stage reruns when the content of its inputs changes: its stamp is rewritten only then. Each make writes
+# its own scratch copy, since a derivative's make may read the same stamp beside another.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo "threads $(THREADS)"; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { sha256sum $(1); echo "threads $(THREADS)"; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
-$(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk)
+$(BUILD)/synth/inputs.sha: $(SOURCE_STAMP) FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk)
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	NETLIST=$@ REPORT_DIR=$(@D) LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_SDC=$(FUNC_SDC) \
@@ -92,14 +100,16 @@ ci-flow: $(GLOBAL_PLACE_DEF)
 	  $(run_layout) -log $(BUILD)/floorplan/check_grid.log flow/check_grid.tcl > /dev/null \
 	  || { grep -A5 '^FAIL' $(BUILD)/floorplan/check_grid.log; exit 1; }
 	@grep -h '^grid checks' $(BUILD)/floorplan/check_grid.log
-	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(SETTINGS_FILES) $(FLOORPLAN_CHECK_OPTIONS) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # CI: the netlist of global placement proved equal to the RTL
 ci-equivalence: $(GLOBAL_PLACE_DEF)
 	$(call run_equivalence,$(GLOBAL_PLACE_DEF),$(BUILD)/equivalence)
 
 check-floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(SETTINGS_FILES) $(FLOORPLAN_CHECK_OPTIONS) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 early: $(PLACE_DEF)
 	$(run_early) $(PLACE_DEF)
@@ -162,16 +172,17 @@ $(BUILD)/cts/timing.rpt: $(CTS_DEF) $(FUNC_SDC) $(CORNER_SCRIPTS) flow/report_co
 	@grep -h '^corner' $@
 
 check-scan: $(CTS_DEF)
-	python3 scripts/check_floorplan.py --def $(CTS_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	python3 scripts/check_floorplan.py --def $(CTS_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(SETTINGS_FILES) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 check-spares: $(CTS_DEF)
-	python3 scripts/check_spares.py --def $(CTS_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	python3 scripts/check_spares.py --def $(CTS_DEF) --settings $(SETTINGS_FILES) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # the decap check also runs on the changed layout, whose DEF is given then
 DECAP_DEF ?= $(CTS_DEF)
 
 check-decap: $(DECAP_DEF)
-	python3 scripts/check_decap.py --def $(DECAP_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	python3 scripts/check_decap.py --def $(DECAP_DEF) --settings $(SETTINGS_FILES) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # insertion delay, skew and slew at every clock pin of the final database, in every mode and at every corner,
 # on the extracted routes
@@ -265,6 +276,11 @@ $(FINAL_DEF): $(BUILD)/final/inputs.sha
 
 $(FINAL_NETLIST): $(FINAL_DEF)
 
+# a layout's netlist proved equal to its RTL
+.PHONY: equivalence
+equivalence: $(ECO_DEF)
+	$(call run_equivalence,$(ECO_DEF),$(BUILD)/equivalence_eco)
+
 # timing repair on the extracted routed design, with the changed nets routed again
 ECO_DEF = $(BUILD)/eco/$(DESIGN_NAME).def
 ECO_NETLIST = $(BUILD)/eco/$(DESIGN_NAME).v
@@ -295,19 +311,24 @@ $(ECO_NETLIST): $(ECO_DEF)
 include tools/sim.mk
 include eco/eco.mk
 
-# the picture of the hand-off layout, routed, for the README
-FINAL_IMAGE ?= doc/images/$(DESIGN_NAME)_final.png
-
-.PHONY: final-image
-final-image: $(FINAL_IMAGE)
-$(FINAL_IMAGE): $(METAL_ECO_DEF) flow/image.tcl
-	@mkdir -p $(@D)
-	INPUT_DEF=$(METAL_ECO_DEF) IMAGE=$@ $(run_viewer) -log $(PATCHED_BUILD)/final_image.log flow/image.tcl > /dev/null
-
-# the hand-off views are those of the changed database
+# the hand-off views are those of the changed database, or of a derivative's own last stage
+ifeq ($(VARIANT),)
 VIEWS_DEF = $(METAL_ECO_DEF)
 VIEWS_NETLIST = $(METAL_ECO_NETLIST)
 VIEWS_GDS = $(METAL_ECO_GDS)
+IMAGE_LOG = $(PATCHED_BUILD)/final_image.log
+endif
+
+# the picture of the hand-off layout, routed, for the README
+FINAL_IMAGE ?= doc/images/$(DESIGN_NAME)_final.png
+VIEWS_DEF ?= $(ECO_DEF)
+IMAGE_LOG ?= $(BUILD)/final_image.log
+
+.PHONY: final-image
+final-image: $(FINAL_IMAGE)
+$(FINAL_IMAGE): $(VIEWS_DEF) flow/image.tcl
+	@mkdir -p $(@D)
+	INPUT_DEF=$(VIEWS_DEF) IMAGE=$@ $(run_viewer) -log $(IMAGE_LOG) flow/image.tcl > /dev/null
 
 # the ECO's DEF streamed with the kit's cell and SRAM layouts, then metal fill; the front end meets its density unfilled
 STREAM_GDS = $(BUILD)/gds/$(DESIGN_NAME).gds
@@ -316,7 +337,7 @@ CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
            $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 $(BUILD)/gds/inputs.sha: $(ECO_DEF) FORCE
-	$(call stamp,$(ECO_DEF) flow/config.mk flow/stream_gds.py)
+	$(call stamp,$(ECO_DEF) $(SETTINGS_FILES) flow/stream_gds.py)
 
 $(STREAM_GDS): $(BUILD)/gds/inputs.sha
 	$(run_stream) flow/stream_gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
@@ -325,10 +346,11 @@ $(STREAM_GDS): $(BUILD)/gds/inputs.sha
 	@grep -h '^streamed' $(@D)/stream.log
 
 $(BUILD)/final/fill_inputs.sha: $(STREAM_GDS) FORCE
-	$(call stamp,$(STREAM_GDS) flow/fill_gds.py flow/config.mk)
+	$(call stamp,$(STREAM_GDS) flow/fill_gds.py $(SETTINGS_FILES))
 
 $(FINAL_GDS): $(BUILD)/final/fill_inputs.sha
-	$(run_stream) flow/fill_gds.py -rd input_gds=$(STREAM_GDS) -rd design=$(DESIGN_NAME) -rd threads=$(THREADS) \
+	$(run_stream) flow/fill_gds.py -rd input_gds=$(STREAM_GDS) -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) \
+	  -rd threads=$(THREADS) \
 	  -rd feeds=$(words $(SUPPLY_FEEDS_NORTH)) -rd corridor_width=$(TOPMETAL2_CORRIDOR_WIDTH) -rd output_gds=$@ \
 	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 	@grep -h '^fill' $(@D)/fill.log
@@ -341,7 +363,7 @@ IR_DROP_DIR ?= $(BUILD)/ir_drop
 IR_DROP_REPORT = $(IR_DROP_DIR)/ir_drop.rpt
 
 $(IR_DROP_DIR)/inputs.sha: $(IR_DROP_DEF) FORCE
-	$(call stamp,$(IR_DROP_DEF) $(FUNC_SDC) flow/config.mk flow/ir_drop.tcl)
+	$(call stamp,$(IR_DROP_DEF) $(FUNC_SDC) $(SETTINGS_FILES) flow/ir_drop.tcl)
 
 $(IR_DROP_REPORT): $(IR_DROP_DIR)/inputs.sha
 	INPUT_DEF=$(IR_DROP_DEF) REPORT=$@ REPORT_DIR=$(@D) \
@@ -351,15 +373,19 @@ ir_drop: $(IR_DROP_REPORT)
 	python3 scripts/ir_drop.py --report $(IR_DROP_REPORT) --power-mw $(WORKLOAD_POWER_MW) \
 	  --scale $(IR_DROP_POWER_SCALE) --limit-pct $(IR_DROP_LIMIT) --supply $(SUPPLY_VOLTAGE)
 
-# Sign-off of the frozen design and of the metal-only change on it. The project's own checks run first in
-# each, since sign-off's faults check plants its mistakes in their reports and netlists, and the static drop
-# is then taken at the workload's power from that sign-off's report.
-SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-spares check-decap scan-sim xprop-sim bist-sim margins
+# Sign-off of the frozen design and of the metal-only change on it. The project's
+# own checks run first in each, since sign-off's faults check plants its mistakes in their reports and
+# netlists, and the static drop is then taken at the workload's power from that sign-off's report. Two whole
+# sign-offs side by side take most of the machine's memory, so run it with make -j2.
+SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-spares check-decap scan-sim xprop-sim bist-sim margins \
+  $(VARIANT_CHECKS)
 
-.PHONY: signoff signoff-frozen signoff-eco
+.PHONY: signoff signoff-frozen signoff-eco signoff-layout
 signoff: signoff-frozen signoff-eco
 
-signoff-frozen: $(FINAL_GDS) $(IR_DROP_REPORT)
+signoff-frozen: signoff-layout
+
+signoff-layout: $(FINAL_GDS) $(IR_DROP_REPORT) $(VARIANT_VIEWS)
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST_STAGE=eco || status=1; \
@@ -460,6 +486,8 @@ $(VIEWS_LIBS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(MODEL_SDC) $(VIEWS_SPEFS)
 	@grep -h '^model' $(VIEWS_WORK)/model_$*.log
 
 # the committed copies, which sign-off holds to these
+COMMITTED_VIEWS ?= views
+
 update-views: $(VIEWS_LEF) $(VIEWS_LIBS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/

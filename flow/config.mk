@@ -32,6 +32,14 @@ export MACRO_CHANNEL = 60
 export MACRO_PAIR_SPACING = 40
 export MACRO_HALO = 4
 export CHANNEL_MOUTH = 20
+# macro rows, west to east, and the pairs of the middle band as group, west edge and bottom over the core's
+# lower left corner in um
+export NORTH_ROW = histogram
+export SOUTH_ROW = replay accumulator
+export SOUTH_ROW_EAST_CLEARANCE = 0.48
+export MIDDLE_PAIRS =
+# chains whose scan pins stand in each gap of the south row
+export SOUTH_GAP_SCAN_CHAINS = 2
 export LOCUS_TABLE_INSET = 120
 export LOCUS_TABLE_GAP = 40
 export IO_PIN_SPACING = 2.4
@@ -50,6 +58,8 @@ export SUPPLY_FEEDS_SOUTH = VSS VDD VSS VDD VSS
 # TopMetal2 corridor over each feed position, in um: one strap of each rail up to 12.5 um wide side by side at
 # the 5 um space for wide TopMetal2 lines, and that space again to the fill on either side
 export TOPMETAL2_CORRIDOR_WIDTH = 40
+# fill cells are named after the layout, so that two layouts of the block can stand in one library
+export FILL_PREFIX = $(DESIGN_NAME)
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -103,6 +113,8 @@ export CTS_MAX_SINK_SLEW = 0.22
 # A strong root buffer: with the tree builder's own pick, the 221 spare flops among the sinks gave a tree 0.5 ns
 # later.
 export CTS_ROOT_BUFFER = sg13g2_buf_16
+# cells of the tree; empty leaves the pick to the tree builder
+export CTS_CELLS =
 
 # The routes round the macro rows are longer than the tree's estimates: tree buffers are sized up on the global
 # routes to this output slew at the slow corner, and the tree keeps to the two upper signal layers.

@@ -72,7 +72,7 @@ for name, (number, keep_out, over_macros, squares) in FILLS.items():
     target = layout.layer(number, FILL)
     patterns = []
     for size, pitch, offset in squares:
-        cell = layout.cell(f"{design}_fill_{name}_{size:g}") or layout.create_cell(f"{design}_fill_{name}_{size:g}")
+        cell = layout.cell(f"{fill_prefix}_fill_{name}_{size:g}") or layout.create_cell(f"{fill_prefix}_fill_{name}_{size:g}")
         box = pya.Box(0, 0, microns(size), microns(size))
         if cell.shapes(target).is_empty():
             cell.shapes(target).insert(box)
@@ -89,7 +89,7 @@ for name, (number, keep_out, over_macros, squares) in FILLS.items():
     target_cell = top
     if name in chip_layers:
         allowed = allowed - corridors
-        target_cell = layout.create_cell(f"{design}_fill_{name}")
+        target_cell = layout.create_cell(f"{fill_prefix}_fill_{name}")
         top.insert(pya.CellInstArray(target_cell.cell_index(), pya.Trans()))
     empty = pya.Region()
     processor.input("allowed", allowed)

@@ -80,9 +80,12 @@ proc place {inst x y orient} {
 set channel $env(MACRO_CHANNEL)
 set spacing $env(MACRO_PAIR_SPACING)
 set pairs {}
-proc place_pair {outer inner x edge} {
+proc place_pair {outer inner x edge {base ""}} {
   set width [width_of $outer]
   set height [height_of $outer]
+  if {$base eq ""} {
+    set base $::core_bottom
+  }
   if {$edge eq "north"} {
     set outer_y [snap_y [expr {$::core_top - $height}]]
     set inner_y [snap_y [expr {$outer_y - $::channel - $height}]]
@@ -90,7 +93,7 @@ proc place_pair {outer inner x edge} {
     place $inner $x $inner_y MX
     lappend ::pairs [list $x [expr {$x + $width}] [expr {$inner_y + $height}] $outer_y $inner_y]
   } else {
-    set outer_y $::core_bottom
+    set outer_y $base
     set inner_y [snap_y_up [expr {$outer_y + $height + $::channel}]]
     place $outer $x $outer_y MX
     place $inner $x $inner_y R0
@@ -99,24 +102,34 @@ proc place_pair {outer inner x edge} {
   snap_x [expr {$x + $width + $::spacing}]
 }
 
-# histogram pairs along the north edge, centered
-set histogram [macro_group histogram]
-set row_width [expr {4 * [width_of [lindex $histogram 0]] + 3 * $spacing}]
+# pairs along the north edge, centered
+set north [row_macros $env(NORTH_ROW)]
+set row_width [expr {($spacing * ([llength $north] / 2 - 1))}]
+foreach {outer inner} $north {
+  set row_width [expr {$row_width + [width_of $outer]}]
+}
 set x [snap_x [expr {$core_left + ($core_width - $row_width) / 2.0}]]
-foreach {outer inner} $histogram {
+foreach {outer inner} $north {
   set x [place_pair $outer $inner $x north]
 }
 
-# replay pair, then the accumulator pairs, along the south edge flush east; the test pins use its free west end
-set replay [macro_group replay]
-set accumulator [macro_group accumulator]
-set row_width [expr {[width_of [lindex $replay 0]] + 2 * [width_of [lindex $accumulator 0]] + 2 * $spacing}]
-set x [snap_x [expr {$core_right - $row_width - $site_width}]]
-foreach {outer inner} [concat $replay $accumulator] {
+# pairs along the south edge, standing the given clearance off the east core edge; the test pins use its free west end
+set south [row_macros $env(SOUTH_ROW)]
+set row_width [expr {($spacing * ([llength $south] / 2 - 1))}]
+foreach {outer inner} $south {
+  set row_width [expr {$row_width + [width_of $outer]}]
+}
+set x [snap_x [expr {$core_right - $row_width - $env(SOUTH_ROW_EAST_CLEARANCE)}]]
+foreach {outer inner} $south {
   set x [place_pair $outer $inner $x south]
 }
-set north_bottom [tcl::mathfunc::min {*}[lmap pair [lrange $pairs 0 3] {lindex $pair 4}]]
-set south_top [tcl::mathfunc::max {*}[lmap pair [lrange $pairs 4 6] {lindex $pair 4}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap pair [lrange $pairs 0 [expr {[llength $north] / 2 - 1}]] {lindex $pair 4}]]
+
+# pairs in the middle band, each facing like a south pair, from its west edge and bottom over the core's corner
+foreach {group west bottom} $env(MIDDLE_PAIRS) {
+  lassign [macro_group $group] outer inner
+  place_pair $outer $inner [snap_x [expr {$core_left + $west}]] south [snap_y_up [expr {$core_bottom + $bottom}]]
+}
 
 # locus table in the middle band west, pins facing south towards the lanes
 set locus [macro_group locus]

@@ -30,3 +30,8 @@ proc macro_group {group} {
   }
   lmap entry [lsort -integer -index [list 0 $position] $found] {lindex $entry 1}
 }
+
+# the macros of a row's groups, west to east
+proc row_macros {groups} {
+  concat {*}[lmap group $groups {macro_group $group}]
+}

@@ -9,8 +9,8 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set south [bounds [concat [macro_group replay] [macro_group accumulator]]]
-set north [bounds [macro_group histogram]]
+set south [bounds [row_macros $env(SOUTH_ROW)]]
+set north [bounds [row_macros $env(NORTH_ROW)]]
 set margin $env(ROUTE_ROW_MARGIN)
 set band [list [expr {[$die xMin] / double($units)}] [expr {[lindex $south 3] + $margin}] \
   [expr {[$die xMax] / double($units)}] [expr {[lindex $north 1] - $margin}]]

@@ -33,7 +33,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/config.mk"])
     parser.add_argument("--share", type=float, default=50.0, help="least decap share in percent")
     arguments = parser.parse_args()
 

@@ -16,10 +16,11 @@ SIDES = [(re.compile(r"hit_"), "west"), (re.compile(r"cand_"), "east"), (TEST_PI
          (re.compile(r"(clk|rst_n)$"), "north")]
 
 
-def read_settings(path):
-    """Plain 'export NAME = value' lines of a make include; lines that call make functions are left out."""
+def read_settings(paths):
+    """Plain 'export NAME = value' lines of make includes, later files overriding earlier ones; lines that call
+    make functions are left out."""
     settings = {}
-    text = Path(path).read_text().replace("\\\n", " ")
+    text = "\n".join(Path(path).read_text() for path in paths).replace("\\\n", " ")
     for line in text.splitlines():
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
         if match and "$(" not in match[2]:
@@ -209,8 +210,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/config.mk"])
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--max-die-area", type=float, help="ceiling on the die area in um2")
     parser.add_argument("--used-spare-flops", action="store_true",
                         help="after a change built from spares: the spare flops that it uses belong on the chains")
     arguments = parser.parse_args()
@@ -229,11 +231,15 @@ def main():
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     target = float(settings["DIE_ASPECT"])
     expect(abs(aspect - target) <= 0.01 * target, f"die aspect {aspect:.3f}, {target} expected")
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    if arguments.max_die_area is not None:
+        expect(area <= arguments.max_die_area, f"die area {area:.0f} um2, at most {arguments.max_die_area:.0f} um2 allowed")
     start = read_def(arguments.floorplan) if arguments.floorplan else design
     starting = utilization(start, masters)
     target = float(settings["CORE_UTILIZATION"])
     expect(abs(starting - target) <= 1.0, f"starting utilization {starting:.1f} %, {target} % expected")
-    notes.append(f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, aspect {aspect:.3f}, starting utilization {starting:.1f} %,"
+    notes.append(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {area:.0f} um2,"
+                 f" aspect {aspect:.3f}, starting utilization {starting:.1f} %,"
                  f" placed {utilization(design, masters):.1f} %")
 
     # macros

@@ -91,7 +91,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/config.mk"])
     parser.add_argument("--unused", action="store_true",
                         help="after a change built from spares: each kind's unused cells must reach every cell")
     arguments = parser.parse_args()

@@ -1156,7 +1156,7 @@ def main():
     parser.add_argument("--patched-netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/config.mk"])
     parser.add_argument("--plan", required=True, help="Tcl list of connections")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
