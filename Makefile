@@ -373,17 +373,20 @@ ir_drop: $(IR_DROP_REPORT)
 	python3 scripts/ir_drop.py --report $(IR_DROP_REPORT) --power-mw $(WORKLOAD_POWER_MW) \
 	  --scale $(IR_DROP_POWER_SCALE) --limit-pct $(IR_DROP_LIMIT) --supply $(SUPPLY_VOLTAGE)
 
-# Sign-off of the frozen design and of the metal-only change on it. The project's
+# Sign-off of the frozen design, of the metal-only change on it and of the compact derivative. The project's
 # own checks run first in each, since sign-off's faults check plants its mistakes in their reports and
 # netlists, and the static drop is then taken at the workload's power from that sign-off's report. Two whole
 # sign-offs side by side take most of the machine's memory, so run it with make -j2.
 SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-spares check-decap scan-sim xprop-sim bist-sim margins \
   $(VARIANT_CHECKS)
 
-.PHONY: signoff signoff-frozen signoff-eco signoff-layout
-signoff: signoff-frozen signoff-eco
+.PHONY: signoff signoff-frozen signoff-eco signoff-compact signoff-layout
+signoff: signoff-frozen signoff-eco signoff-compact
 
 signoff-frozen: signoff-layout
+
+signoff-compact: $(PATCHED_STAMP)
+	$(MAKE) --no-print-directory VARIANT=compact signoff-layout
 
 signoff-layout: $(FINAL_GDS) $(IR_DROP_REPORT) $(VARIANT_VIEWS)
 	@status=0; \

@@ -1,0 +1,41 @@
+# Compact derivative: the handed-off function, the frozen RTL with the saturation-flag change, laid out anew
+# for 65% starting utilization. Only the settings that differ from the released layout stand here.
+BUILD = build/ring_hough_compact
+SIGNOFF_CONFIG = signoff/ring_hough_compact.toml
+SIGNOFF_NAME = ring_hough_compact
+DESIGN_JSON = build/ring_hough_eco/src/design.json
+SOURCE_STAMP = build/ring_hough_eco/src.done
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+PLACED_IMAGE = doc/images/ring_hough_compact_placed.png
+FINAL_IMAGE = doc/images/ring_hough_compact_final.png
+COMMITTED_VIEWS = views/compact
+# sign-off also proves the layout's netlist and holds its committed views
+VARIANT_CHECKS = equivalence
+VARIANT_VIEWS = views
+# the outline's ceiling, held by the floorplan check
+FLOORPLAN_CHECK_OPTIONS = --max-die-area 2.87e6
+
+# floorplan
+export CORE_UTILIZATION = 65
+# The accumulator pairs stand clear of the east core edge, so that A2/A3's channel opens at both ends, and
+# the replay pair, which no longer fits the south row, stands in the south half of the middle band.
+export SOUTH_ROW = accumulator
+export SOUTH_ROW_EAST_CLEARANCE = 40
+export MIDDLE_PAIRS = replay 568 437
+export SOUTH_GAP_SCAN_CHAINS = 0
+
+# clock tree
+# Left to its own pick, the tree builder kept to buffers (CTS-0934), which it says add 21% to the latency. The
+# accumulator channels, the sinks farthest from the clock pin, then came 18 ps over the insertion limit and
+# 36 ps over the skew limit at the slow corner. Inverters may stand in the tree, as they do in the released one.
+export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+                   sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+
+# routing
+# Vertical wires from the denser middle band turn at the band's edge under the north row's middle pairs, where
+# a Metal4 cut that the rows don't have overflowed (113 at the first global route). The band keeps all of
+# Metal4, as the rows do.
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0.15
+
+# hand-off
+export FILL_PREFIX = ring_hough_compact
