@@ -90,6 +90,8 @@ puts "antenna violations $antennas"
 
 estimate_parasitics -global_routing
 report_corners repaired
+report_checks -path_delay min_max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
+  -digits 3 > $env(REPORT_DIR)/timing.rpt
 
 write_guides $env(GUIDE_FILE)
 write_def $env(OUTPUT_DEF)
