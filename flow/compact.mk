@@ -24,10 +24,16 @@ export SOUTH_ROW_EAST_CLEARANCE = 40
 export MIDDLE_PAIRS = replay 568 437
 export SOUTH_GAP_SCAN_CHAINS = 0
 
+# placement
+# The middle band holds its cells at about 47%. Targets of 0.56, 0.62 and 0.70 all routed without overflow;
+# 0.62 left the most setup slack at global route (+0.79 ns, against +0.51 and +0.76 ns).
+export PLACE_DENSITY = 0.62
+
 # clock tree
-# Left to its own pick, the tree builder kept to buffers (CTS-0934), which it says add 21% to the latency. The
-# accumulator channels, the sinks farthest from the clock pin, then came 18 ps over the insertion limit and
-# 36 ps over the skew limit at the slow corner. Inverters may stand in the tree, as they do in the released one.
+# Left to its own pick, the tree builder kept to buffers here, which by its own estimate add 21% to the
+# latency. The accumulator channels, the sinks farthest from the clock pin, then came 18 ps over the insertion
+# limit and 36 ps over the skew limit at the slow corner. Inverters may stand in the tree, as they do in the
+# released one.
 export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 
