@@ -349,7 +349,7 @@ $(BUILD)/final/fill_inputs.sha: $(STREAM_GDS) FORCE
 	$(call stamp,$(STREAM_GDS) flow/fill_gds.py $(SETTINGS_FILES))
 
 $(FINAL_GDS): $(BUILD)/final/fill_inputs.sha
-	$(run_stream) flow/fill_gds.py -rd input_gds=$(STREAM_GDS) -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) \
+	$(run_stream) flow/fill_gds.py -rd input_gds=$(STREAM_GDS) -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) -rd solid_layers="$(FILL_SOLID_LAYERS)" \
 	  -rd threads=$(THREADS) \
 	  -rd feeds=$(words $(SUPPLY_FEEDS_NORTH)) -rd corridor_width=$(TOPMETAL2_CORRIDOR_WIDTH) -rd output_gds=$@ \
 	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }

@@ -121,7 +121,7 @@ $(PATCHED_BUILD)/final/fill_inputs.sha: $(METAL_ECO_STREAM) FORCE
 	$(call stamp,$(METAL_ECO_STREAM) flow/fill_gds.py flow/config.mk)
 
 $(METAL_ECO_GDS): $(PATCHED_BUILD)/final/fill_inputs.sha
-	$(run_stream) flow/fill_gds.py -rd input_gds=$(METAL_ECO_STREAM) -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) \
+	$(run_stream) flow/fill_gds.py -rd input_gds=$(METAL_ECO_STREAM) -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) -rd solid_layers="$(FILL_SOLID_LAYERS)" \
 	  -rd threads=$(THREADS) \
 	  -rd feeds=$(words $(SUPPLY_FEEDS_NORTH)) -rd corridor_width=$(TOPMETAL2_CORRIDOR_WIDTH) -rd output_gds=$@ \
 	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }

@@ -45,3 +45,7 @@ export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0.15
 
 # hand-off
 export FILL_PREFIX = ring_hough_compact
+# The macros cover 36% of this die, where no fill may go on Metal1 to Metal4, and the cell area between them
+# is more crowded. Square fill left Metal2 at 32.8% and Metal3 at 34.7% of the die, under the kit's 35%
+# global minimum, so these two layers are filled whole (45.4% and 45.9%).
+export FILL_SOLID_LAYERS = Metal2 Metal3

@@ -60,6 +60,8 @@ export SUPPLY_FEEDS_SOUTH = VSS VDD VSS VDD VSS
 export TOPMETAL2_CORRIDOR_WIDTH = 40
 # fill cells are named after the layout, so that two layouts of the block can stand in one library
 export FILL_PREFIX = $(DESIGN_NAME)
+# metal layers filled whole rather than with squares
+export FILL_SOLID_LAYERS =
 
 # placement
 export PLACE_DENSITY = 0.62

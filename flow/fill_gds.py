@@ -19,6 +19,10 @@ NO_FILL = 23
 EDGE = 2.0
 MACRO_MARGIN = 1.0
 TILE = 200.0
+# solid fill: the free area whole, at least 1 um wide, cut into pieces by lines of the filler space on a 5 um grid
+SOLID_PITCH = 5.0
+SOLID_CUT = 0.45
+SOLID_WIDTH = 1.0
 
 layout = pya.Layout()
 layout.read(input_gds)
@@ -68,8 +72,32 @@ class Filler(pya.TileOutputReceiver):
             region = remaining
 
 
+# Layers named in solid_layers are filled whole instead of with squares, where squares leave the die short of
+# its density.
+def solid_fill(number, keep_out, allowed):
+    def shapes(datatype):
+        index = layout.find_layer(number, datatype)
+        return pya.Region(top.begin_shapes_rec(index)) if index is not None else pya.Region()
+
+    half = microns(SOLID_WIDTH / 2.0)
+    free = allowed - shapes(DRAWING).sized(microns(keep_out)) - shapes(NO_FILL).sized(microns(keep_out))
+    free = free.sized(-half).sized(half)
+    cuts = pya.Region()
+    for x in range(frame.left, frame.right, microns(SOLID_PITCH)):
+        cuts.insert(pya.Box(x, frame.bottom, x + microns(SOLID_CUT), frame.top))
+    for y in range(frame.bottom, frame.top, microns(SOLID_PITCH)):
+        cuts.insert(pya.Box(frame.left, y, frame.right, y + microns(SOLID_CUT)))
+    return (free - cuts).sized(-half).sized(half)
+
+
+solid = set(solid_layers.split())
 for name, (number, keep_out, over_macros, squares) in FILLS.items():
     target = layout.layer(number, FILL)
+    if name in solid:
+        pieces = solid_fill(number, keep_out, die if over_macros else die - macros)
+        top.shapes(target).insert(pieces)
+        print(f"fill {name}: {pieces.count()} pieces, {100.0 * pieces.area() / top.bbox().area():.1f} % of the die")
+        continue
     patterns = []
     for size, pitch, offset in squares:
         cell = layout.cell(f"{fill_prefix}_fill_{name}_{size:g}") or layout.create_cell(f"{fill_prefix}_fill_{name}_{size:g}")
