@@ -98,6 +98,13 @@ says = 'FAIL channel of u_center.g_bank\[3\].u_bank.g_narrow.u_sram.u_macro and 
 needs = ["build/ring_hough_compact/place/ring_hough.def", "build/ring_hough_compact/floorplan/ring_hough.def"]
 
 [[fault]]
+name = "die_over_ceiling"
+build = "python3 tests/faults/damage_def.py grow-die build/ring_hough_compact/place/ring_hough.def 1.01"
+command = "python3 scripts/check_floorplan.py --def build/ring_hough_compact/place/ring_hough.def --floorplan build/ring_hough_compact/floorplan/ring_hough.def --settings flow/config.mk flow/compact.mk --max-die-area 2.87e6 --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+says = "FAIL die area 2912321 um2, at most 2870000 um2 allowed"
+needs = ["build/ring_hough_compact/place/ring_hough.def", "build/ring_hough_compact/floorplan/ring_hough.def"]
+
+[[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/damage_def.py cut-chain build/ring_hough_compact/cts/ring_hough.def build/ring_hough_compact/scan/scan_chains.txt 3 500"
 command = "python3 scripts/check_floorplan.py --def build/ring_hough_compact/cts/ring_hough.def --floorplan build/ring_hough_compact/floorplan/ring_hough.def --settings flow/config.mk flow/compact.mk --max-die-area 2.87e6 --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
@@ -133,7 +140,7 @@ needs = ["build/ring_hough_compact/cts/ring_hough.def"]
 [[fault]]
 name = "ir_drop_doubled"
 build = "python3 tests/faults/damage_report.py raise-drop build/ring_hough_compact/ir_drop/ir_drop.rpt VDD 2 --supply 1.2"
-command = "python3 scripts/ir_drop.py --report build/ring_hough_compact/ir_drop/ir_drop.rpt --power-mw 68.1075 --scale 1.25 --limit-pct 2.0 --supply 1.2"
+command = "python3 scripts/ir_drop.py --report build/ring_hough_compact/ir_drop/ir_drop.rpt --power-mw 67.728 --scale 1.25 --limit-pct 2.0 --supply 1.2"
 says = "FAIL VDD:"
 needs = ["build/ring_hough_compact/ir_drop/VDD.voltage.csv", "build/ring_hough_compact/ir_drop/VSS.voltage.csv"]
 

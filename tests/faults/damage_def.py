@@ -130,6 +130,18 @@ def remove_decap(lines, arguments):
     return f"removed {removed} decap cells east of x = {limit:.1f} um"
 
 
+def grow_die(lines, arguments):
+    for index, line in enumerate(lines):
+        match = re.match(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", line)
+        if match:
+            x1, y1, x2, y2 = (int(value) for value in match.groups())
+            x2 = x1 + round((x2 - x1) * arguments.factor)
+            y2 = y1 + round((y2 - y1) * arguments.factor)
+            lines[index] = f"DIEAREA ( {x1} {y1} ) ( {x2} {y2} ) ;"
+            return f"die grown by {arguments.factor} in each direction"
+    sys.exit("no DIEAREA")
+
+
 def main():
     parser = argparse.ArgumentParser(description="one planted mistake in a built DEF, rewritten in place")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -149,12 +161,15 @@ def main():
     command = commands.add_parser("remove-decap")
     command.add_argument("def_path")
     command.add_argument("east_of", type=float, help="share of the die width west of the cells removed")
+    command = commands.add_parser("grow-die")
+    command.add_argument("def_path")
+    command.add_argument("factor", type=float, help="of the width and the height")
     arguments = parser.parse_args()
 
     path = Path(arguments.def_path)
     lines = path.read_text().splitlines()
     action = {"move-macro": move_macro, "cut-chain": cut_chain, "remove-spare-group": remove_spare_group,
-              "remove-decap": remove_decap}[arguments.command]
+              "remove-decap": remove_decap, "grow-die": grow_die}[arguments.command]
     print(f"{path}: {action(lines, arguments)}")
     path.write_text("\n".join(lines) + "\n")
 
