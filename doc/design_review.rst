@@ -7,7 +7,9 @@ budgets. Every finding came with a case that fails, and the plan was fixed.
 Findings R1 to R10 concern the plan as first written, S1 to S4 the plan
 after those fixes, and E1 to E5 the metal-only change of the saturation flag,
 which was reviewed in the same way before it was built (E6 was found on its
-first layout). The table lists each finding with its failing case, its
+first layout). D1 to D6 concern the compact derivative ``ring_hough_compact``,
+whose plan was reviewed at 70% starting utilization before it was laid out and
+then changed to 65%. The table lists each finding with its failing case, its
 severity, the fix or the reason for none, and the run that covers it.
 
 .. list-table::
@@ -220,13 +222,98 @@ severity, the fix or the reason for none, and the run that covers it.
        the next cycle, so the flag's latency and function are unchanged. The
        histogram pairs keep one register each.
      - timing of the changed layout (``make eco-timing``) and its sign-off
+   * - D1
+     - At 70% starting utilization the core is 1,841 um wide. The four
+       histogram pairs then fit only with 30 um gaps and about 36 um free at
+       each end, and A2/A3 still has no opening to the east. The macros block
+       Metal1 to Metal4, so every net of an SRAM channel leaves it through a
+       gap or a row end. The released global route overflowed only there, in
+       the 40 um gaps of the south row and at the closed east end of A2/A3
+       (3,006 with the usual layer adjustments, and 0 only when the rows kept
+       nearly all of Metal2 and Metal4, run route-1). A 30 um gap has
+       about 122 vertical tracks, against about 119 nets of one histogram
+       pair's channel and the clock trunk in the middle gap.
+     - serious
+     - Every gap stays 40 um, both ends of both rows stay open, and A2/A3
+       stands 40 um clear of the east core edge. The utilization is set from
+       these openings to 65%, which leaves about 55 um at each end of the
+       north row.
+     - global route overflow and congestion map of the derivative before
+       detailed routing (run place-2), outline check of the floorplan
+       (``make VARIANT=compact check-floorplan``)
+   * - D2
+     - A spare group needs its own width and 6 um of keep-out beside each
+       macro, so none fits in a 30 um gap. The input buffer of ``rst_n`` at
+       the top of the middle gap was then about 154 um from the nearest
+       group, against 150 um.
+     - serious
+     - The gaps stay 40 um (D1), which leaves legal spare positions at every
+       height, as in the released layout.
+     - spare check on the derivative's layout (run place-2), and
+       ``make VARIANT=compact check-spares`` in sign-off (run signoff-8)
+   * - D3
+     - The floorplan, pin and routing band scripts held the released
+       arrangement. The south row placed the replay pair and both
+       accumulator pairs flush with the east core edge, two scan pin pairs
+       stood in the gap west of A0/A1, and the routing band was measured from
+       the bounds of the replay and accumulator pairs. At the derivative's
+       width the replay pair would start west of the core, an illegal macro.
+       Editing the scripts would also change what make rebuilds for the
+       released design, on which the frozen table of its change and the
+       committed views depend.
+     - serious
+     - Macro rows, pin regions and routing bands become settings whose
+       defaults are the released values. The released floorplan and routed
+       databases are rebuilt and compared with the build before the change,
+       and both released configurations are signed off again against their
+       recorded figures.
+     - rebuild of the released design compared with the build before the
+       change (run rebuild-1), ``make signoff`` of the released
+       configurations (run signoff-8)
+   * - D4
+     - The derivative can't include the block's locked limits, because their
+       outline goal would fail on the new die and a file that includes them
+       can't override a goal.
+     - minor
+     - The derivative has locked limits of its own, the block's limits with
+       the outline goal replaced by a ceiling of 2.87e6 um2 on die area.
+     - lock check and the derivative's sign-off (runs signoff-8 and
+       release-3)
+   * - D5
+     - The derivative's views keep the RTL's top name ``ring_hough``, and its
+       TopMetal2 fill cell had the released name, so two different layouts
+       could be mixed up in one library.
+     - minor
+     - The TopMetal2 fill cell and every other fill cell of the derivative
+       are named with the prefix ``ring_hough_compact``, and the integration
+       notes state which outline the views hold.
+     - the derivative's views (``views/compact``,
+       ``make VARIANT=compact views``), and the integration document,
+       section Compact derivative
+   * - D6
+     - The plan placed the replay pair by its read timing. The pair is read
+       once per replayed hit and its read data is registered at the macro, so
+       its timing doesn't decide where it stands.
+     - minor
+     - The pair's place is judged from the climbs into the A0/A1 channel and
+       the path of the event record to the axis stage, at global route. Also
+       corrected: the core and die are derived in whole sites and rows
+       (section Floorplan of the specification), and the released feed
+       points are 426.24 um apart, not about 403 um (the integration
+       document, section Supply taps).
+     - the replay pair's place judged at global route from the congestion
+       map (run place-2)
 
 The review also recomputed the following and found them sound: the macro
 area of 1.037 mm2 and the die for 53% utilization, the north and south macro
 rows of 1,800 and 1,902 um, the center bank map giving 16 bins of one row for
 one word address, the 4,096 bins of both memories, the forwarding depth of two
 votes, the port budgets with registers at the pins, a clock tree of about 2.3
-to 2.8 ns, the cell estimate, and the IR scaling of 2% / 1.25 = 1.6%.
+to 2.8 ns, the cell estimate, and the IR scaling of 2% / 1.25 = 1.6%. The
+review of the compact derivative found sound the static drop, which it scaled
+and did not analyze, the TopMetal2 fill density with the corridors kept free
+(about 32.7% against a 25% minimum), and the port budgets, clock figures, scan
+chains, decap share and feed positions at the new width.
 
 Runs
 ----

@@ -561,10 +561,29 @@ registers, and with every flip-flop counted as its scan twin its cells and the
 15 macros cover 1.821 mm2 (0.784 mm2 of cells and 1.037 mm2 of macros). A
 utilization of 53% over the core then needs 1.821 / 0.53 = 3.437 mm2. At
 1.3:1 wide east-west the core is sqrt(3.437 / 1.3) = 1.626 mm high and
-1.3 x 1.626 = 2.114 mm wide, and in whole sites and rows it is
-2,115.84 x 1,625.40 um. With a margin of 7.68 um on every side the die is
+1.3 x 1.626 = 2.114 mm wide, and in whole sites (0.48 um) and rows (3.78 um)
+it is 2,115.84 x 1,625.40 um. With a margin of 7.68 um at the west and east
+edges and 7.56 um at the north and south edges, the die is
 2,131.20 x 1,640.52 um. Synthesis is repeatable, so the same RTL gives the
 same outline, and the outline is frozen with the RTL.
+
+The compact derivative ``ring_hough_compact`` is derived in the same way for
+65% starting utilization. The changed RTL, which carries the saturation flag,
+synthesizes to 38,620 cells with 7,995 registers, and with every flip-flop
+counted as its scan twin its cells and the 15 macros cover 1.822 mm2
+(1,822,147 um2). At 65% the core needs 1.822 / 0.65 = 2.803 mm2, which at
+1.3:1 gives a core of 1,911.36 x 1,466.64 um in whole sites and rows. With the
+same margins the die is 1,926.72 x 1,481.76 um, or 2.855 mm2, under the
+derivative's ceiling of 2.87 mm2 (2.87e6 um2 in its limits). The project's
+floorplan check measures the die area from the DEF and holds it to that
+ceiling, because sign-off's area figures count the bounding box.
+
+The derivative's utilization is set by the openings of the macro rows rather
+than by cell density. The macros block Metal1 to Metal4, and every wire into
+an SRAM channel leaves through a gap between pairs or an end of the row, so
+every gap stays 40 um and both ends of both rows stay open (the design review,
+finding D1). At 70% the core would be only 1,841 um wide, while four histogram
+pairs with 40 um gaps need 1,800 um, which leaves about 20 um at each end.
 
 All pins of a macro lie on one long edge, on Metal2. The macros are placed in
 facing pairs, the upper one in R0 with its pins on its lower edge and the
@@ -598,6 +617,39 @@ middle band is about 1,625 - 2 x 334 = 957 um high. The clock and reset pins
 enter through the middle gap of the north row, the hit stream pins at the
 middle band of the west edge and the candidate pins at the middle band of the
 east edge.
+
+The compact derivative arranges the regions as below, with positions over the
+core's lower left corner (run route-2).
+
+===========================  =====================================================================
+Region                       Contents
+===========================  =====================================================================
+north edge, west to east     histogram pairs H0/H1, H2/H3, H4/H5, H6/H7, 40 um apart, centered,
+                             with about 55 um free at each end
+south edge, west to east     test pins and memory test controller in the free west part of about
+                             425 um, accumulator pairs A0/A1 and A2/A3, 40 um apart and 40 um
+                             clear of the east core edge
+middle band, west            hit intake at the west pins, configuration, locus table with its
+                             pins facing south, 120 um from the west core edge and 40 um below the
+                             north row, as in the released layout
+middle band, center          lanes and scatter below the histogram pairs, peak finder
+middle band, east            axis vote above the accumulator pairs, argmax, output at the east
+                             pins
+middle band, south           replay pair R0/R1, west edge at 568 um and bottom at 437 um, about
+                             100 um above the south row
+===========================  =====================================================================
+
+The north row of 1,800 um leaves about 55 um at each end of the 1,911 um core.
+The south row is 2 x 702.8 + 40 = 1,446 um long, and with the 40 um clearance
+at the east end it leaves about 425 um free at the west end. The middle band
+is about 789 um high between the rows. The replay pair no longer fits the
+south row. It is read once per replayed hit with its read data registered at
+the macro, so its place is set by the wiring around it instead of its timing.
+It keeps the climbs into the A0/A1 channel and the path of the event record
+to the axis stage clear, as judged from the congestion map at global route
+(run place-2). Every test pin of the derivative enters through the free west
+part of the south row, and the clock and reset pins through the middle gap of
+the north row.
 
 Soft blockages at the mouths of the SRAM channels keep the placer from
 filling them with unrelated logic.
