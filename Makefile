@@ -63,7 +63,7 @@ $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
 
 # global placement
 $(BUILD)/global_place/inputs.sha: $(FLOORPLAN_DEF) FORCE
-	$(call stamp,$(FLOORPLAN_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/global_place.tcl flow/macros.tcl flow/pins.tcl)
+	$(call stamp,$(FLOORPLAN_DEF) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/global_place.tcl flow/guides.tcl flow/macros.tcl flow/pins.tcl)
 
 $(GLOBAL_PLACE_DEF): $(BUILD)/global_place/inputs.sha
 	INPUT_DEF=$(FLOORPLAN_DEF) OUTPUT_DEF=$@ REPORT_DIR=$(@D) \

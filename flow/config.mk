@@ -65,6 +65,8 @@ export FILL_SOLID_LAYERS =
 
 # placement
 export PLACE_DENSITY = 0.62
+# instance name and box (west, south, east, north in um over the core's lower left corner) of each placement guide
+export PLACEMENT_GUIDES =
 export GPL_TIMING_DRIVEN = 1
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
 

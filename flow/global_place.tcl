@@ -1,11 +1,13 @@
 source flow/setup.tcl
 source flow/macros.tcl
 source flow/pins.tcl
+source flow/guides.tcl
 
 read_stage $env(INPUT_DEF)
 read_sdc $env(FLOW_SDC)
 
 buffer_ports
+place_guides
 
 # cells first, then the pins at their best places within their regions, then the cells again
 global_placement -skip_io -density $env(PLACE_DENSITY)
@@ -15,6 +17,8 @@ if {$env(GPL_TIMING_DRIVEN)} {
 } else {
   global_placement -density $env(PLACE_DENSITY) -routability_driven
 }
+
+remove_guides
 
 estimate_parasitics -placement
 report_worst_slack -max
