@@ -19,10 +19,14 @@ NO_FILL = 23
 EDGE = 2.0
 MACRO_MARGIN = 1.0
 TILE = 200.0
-# solid fill: the free area whole, at least 1 um wide, cut into pieces by lines of the filler space on a 5 um grid
+# solid fill: the free area whole, at least 1 um wide and 0.42 um apart (the kit's filler width and space), cut
+# into pieces by lines a little wider than the filler space on a 5 um grid
 SOLID_PITCH = 5.0
 SOLID_CUT = 0.45
 SOLID_WIDTH = 1.0
+SOLID_SPACE = 0.42
+SOLID_MARGIN = 0.5
+SOLID_ROUNDS = 6
 
 layout = pya.Layout()
 layout.read(input_gds)
@@ -87,7 +91,18 @@ def solid_fill(number, keep_out, allowed):
         cuts.insert(pya.Box(x, frame.bottom, x + microns(SOLID_CUT), frame.top))
     for y in range(frame.bottom, frame.top, microns(SOLID_PITCH)):
         cuts.insert(pya.Box(frame.left, y, frame.right, y + microns(SOLID_CUT)))
-    return (free - cuts).sized(-half).sized(half)
+    pieces = (free - cuts).sized(-half).sized(half)
+    # Steps in the free area's edges, pinches and parts regrown close to one another break the filler width and
+    # space rules. What the rules mark is taken out with a margin, and the rest opened again, until nothing is
+    # marked.
+    for _ in range(SOLID_ROUNDS):
+        marked = pieces.width_check(microns(SOLID_WIDTH)) + pieces.space_check(microns(SOLID_SPACE))
+        if marked.is_empty():
+            return pieces
+        # boxes around the marks keep the pieces' edges upright and level
+        boxes = pya.Region([pair.bbox().enlarged(microns(SOLID_MARGIN), microns(SOLID_MARGIN)) for pair in marked.each()])
+        pieces = (pieces - boxes).sized(-half).sized(half)
+    raise RuntimeError(f"solid fill of layer {number}: width or space faults left after {SOLID_ROUNDS} rounds")
 
 
 solid = set(solid_layers.split())
