@@ -28,6 +28,9 @@ export SOUTH_GAP_SCAN_CHAINS = 0
 # The middle band holds its cells at about 47%. Targets of 0.56, 0.62 and 0.70 all routed without overflow;
 # 0.62 left the most setup slack at global route (+0.79 ns, against +0.51 and +0.76 ns).
 export PLACE_DENSITY = 0.62
+# The memory test controller's registers stand in the south row's free west part, beside the test pins, as the
+# plan has it; left free, the placer spread them from x = 553 to 1,409 um and y = 363 to 1,293 um.
+export PLACEMENT_GUIDES = u_mbist 0 0 400 320
 
 # clock tree
 # Left to its own pick, the tree builder kept to buffers here, which by its own estimate add 21% to the
@@ -36,6 +39,11 @@ export PLACE_DENSITY = 0.62
 # released one.
 export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+# With the controller held in the south-west, trees built to the released 0.3 ns came out at 0.655 and 0.658 ns
+# of extracted skew at the slow corner, with guide boxes of 400 x 320 and 330 x 300 um (limit 0.6 ns): here the
+# builder's own figure lies 0.4 ns under the extracted one. Built to 0.2 ns the tree gave 0.590 ns, and to
+# 0.15 ns 0.568 ns.
+export CTS_MAX_SKEW = 0.15
 
 # routing
 # Vertical wires from the denser middle band turn at the band's edge under the north row's middle pairs, where
