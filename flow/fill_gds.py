@@ -27,6 +27,8 @@ SOLID_WIDTH = 1.0
 SOLID_SPACE = 0.42
 SOLID_MARGIN = 0.5
 SOLID_ROUNDS = 6
+# the kit's drawing grid
+GRID = 0.005
 
 layout = pya.Layout()
 layout.read(input_gds)
@@ -98,11 +100,21 @@ def solid_fill(number, keep_out, allowed):
     for _ in range(SOLID_ROUNDS):
         marked = pieces.width_check(microns(SOLID_WIDTH)) + pieces.space_check(microns(SOLID_SPACE))
         if marked.is_empty():
+            off_grid = pieces.grid_check(microns(GRID), microns(GRID))
+            if not off_grid.is_empty():
+                raise RuntimeError(f"solid fill of layer {number}: {off_grid.count()} vertices off the {GRID} um grid")
             return pieces
-        # boxes around the marks keep the pieces' edges upright and level
-        boxes = pya.Region([pair.bbox().enlarged(microns(SOLID_MARGIN), microns(SOLID_MARGIN)) for pair in marked.each()])
+        # boxes around the marks, on the drawing grid, keep the pieces' edges upright, level and on the grid
+        boxes = pya.Region([on_grid(pair.bbox().enlarged(microns(SOLID_MARGIN), microns(SOLID_MARGIN)))
+                            for pair in marked.each()])
         pieces = (pieces - boxes).sized(-half).sized(half)
     raise RuntimeError(f"solid fill of layer {number}: width or space faults left after {SOLID_ROUNDS} rounds")
+
+
+def on_grid(box):
+    grid = microns(GRID)
+    return pya.Box(box.left // grid * grid, box.bottom // grid * grid,
+                   -(-box.right // grid) * grid, -(-box.top // grid) * grid)
 
 
 solid = set(solid_layers.split())
