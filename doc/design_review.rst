@@ -239,8 +239,9 @@ severity, the fix or the reason for none, and the run that covers it.
        these openings to 65%, which leaves about 55 um at each end of the
        north row.
      - global route overflow and congestion map of the derivative before
-       detailed routing (run place-2), outline check of the floorplan
-       (``make VARIANT=compact check-floorplan``)
+       detailed routing (run place-2, and run route-3 for the layout that
+       stands), outline check of the floorplan (``make VARIANT=compact
+       check-floorplan``)
    * - D2
      - A spare group needs its own width and 6 um of keep-out beside each
        macro, so none fits in a 30 um gap. The input buffer of ``rst_n`` at
@@ -249,8 +250,8 @@ severity, the fix or the reason for none, and the run that covers it.
      - serious
      - The gaps stay 40 um (D1), which leaves legal spare positions at every
        height, as in the released layout.
-     - spare check on the derivative's layout (run place-2), and
-       ``make VARIANT=compact check-spares`` in sign-off (run signoff-8)
+     - spare check on the derivative's layout (runs place-2 and route-3),
+       and ``make VARIANT=compact check-spares`` in sign-off (run signoff-8)
    * - D3
      - The floorplan, pin and routing band scripts held the released
        arrangement. The south row placed the replay pair and both
@@ -302,7 +303,8 @@ severity, the fix or the reason for none, and the run that covers it.
        points are 426.24 um apart, not about 403 um (the integration
        document, section Supply taps).
      - the replay pair's place judged at global route from the congestion
-       map (run place-2)
+       map (run place-2), and the congestion map of the layout that stands
+       (run route-3)
 
 The review also recomputed the following and found them sound: the macro
 area of 1.037 mm2 and the die for 53% utilization, the north and south macro

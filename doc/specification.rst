@@ -619,7 +619,7 @@ middle band of the west edge and the candidate pins at the middle band of the
 east edge.
 
 The compact derivative arranges the regions as below, with positions over the
-core's lower left corner (run route-2).
+core's lower left corner (run route-3).
 
 ===========================  =====================================================================
 Region                       Contents
@@ -648,8 +648,10 @@ the macro, so its place is set by the wiring around it instead of its timing.
 It keeps the climbs into the A0/A1 channel and the path of the event record
 to the axis stage clear, as judged from the congestion map at global route
 (run place-2). Every test pin of the derivative enters through the free west
-part of the south row, and the clock and reset pins through the middle gap of
-the north row.
+part of the south row, where a placement guide of 400 x 320 um over the
+core's corner also holds the memory test controller's registers during
+global placement (run route-3), and the clock and reset pins enter through
+the middle gap of the north row.
 
 Soft blockages at the mouths of the SRAM channels keep the placer from
 filling them with unrelated logic.
