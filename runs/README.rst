@@ -6,28 +6,38 @@ Slacks are in ns at the slow corner in functional mode unless the record says
 otherwise; hold is the worse of the slow and fast corners. Area is the
 standard-cell area without decap and fill.
 
-============  ========  ======================  ======  ======  ======  ========  =====  ==========
-Run           Commit    Stage reached           WNS     TNS     Hold    Overflow  DRC    Area (um2)
-============  ========  ======================  ======  ======  ======  ========  =====  ==========
-place-1       cfe9591   placement               +0.444  0       -0.696  --        --     908,626
-cts-1         2291e65   clock tree              +0.430  0       +0.039  --        --     --
-route-1       9a2ef25   filled GDS              --      --      --      0         2,048  967,349
-signoff-1     494d953   sign-off                -5.965  -185.7  -0.396  0         0      882,600
-eco-1         22bcf76   ECO, sign-off           -0.357  -0.85   met     0         0      --
-signoff-2     6723043   sign-off                +0.078  0       +0.044  0         0      908,566
-clock-1       0514893   ECO, sign-off timing    +0.289  0       +0.047  0         --     --
-signoff-3     5089187   sign-off                +0.289  0       +0.047  0         0      904,625
-spares-1      a30b0a5   ECO, sign-off timing    +0.294  0       +0.048  0         --     --
-signoff-4     022522b   sign-off, one fault     +0.294  0       +0.048  0         0      906,913
-signoff-5     d04d55a   sign-off, PASS          +0.294  0       +0.048  0         0      906,913
-metal-1       ae418b5   changed layout          +0.181  0       +0.071  0         --     906,913
-signoff-6     e76f38c   sign-off, both PASS     +0.211  0       +0.054  0         0      906,913
-release-1     e76f38c   release, both PASS      +0.211  0       +0.054  0         0      906,913
-drc-1         e76f38c   kit deck, extra rules   --      --      --      --        2,048  --
-drc-2         fec569c   sign-off DRC, extra     --      --      --      --        0      --
-signoff-7     fec569c   sign-off, both PASS     +0.211  0       +0.054  0         0      906,913
-release-2     fec569c   release, both PASS      +0.211  0       +0.054  0         0      906,913
-============  ========  ======================  ======  ======  ======  ========  =====  ==========
+===================  =======  =====================  ======  ======  ======  ========  =====  ==========
+Run                  Commit   Stage reached          WNS     TNS     Hold    Overflow  DRC    Area (um2)
+===================  =======  =====================  ======  ======  ======  ========  =====  ==========
+place-1              cfe9591  placement              +0.444  0       -0.696  --        --     908,626
+cts-1                2291e65  clock tree             +0.430  0       +0.039  --        --     --
+route-1              9a2ef25  filled GDS             --      --      --      0         2,048  967,349
+signoff-1            494d953  sign-off               -5.965  -185.7  -0.396  0         0      882,600
+eco-1                22bcf76  ECO, sign-off          -0.357  -0.85   met     0         0      --
+signoff-2            6723043  sign-off               +0.078  0       +0.044  0         0      908,566
+clock-1              0514893  ECO, sign-off timing   +0.289  0       +0.047  0         --     --
+signoff-3            5089187  sign-off               +0.289  0       +0.047  0         0      904,625
+spares-1             a30b0a5  ECO, sign-off timing   +0.294  0       +0.048  0         --     --
+signoff-4            022522b  sign-off, one fault    +0.294  0       +0.048  0         0      906,913
+signoff-5            d04d55a  sign-off, PASS         +0.294  0       +0.048  0         0      906,913
+metal-1              ae418b5  changed layout         +0.181  0       +0.071  0         --     906,913
+signoff-6            e76f38c  sign-off, both PASS    +0.211  0       +0.054  0         0      906,913
+release-1            e76f38c  release, both PASS     +0.211  0       +0.054  0         0      906,913
+drc-1                e76f38c  kit deck, extra rules  --      --      --      --        2,048  --
+drc-2                fec569c  sign-off DRC, extra    --      --      --      --        0      --
+signoff-7            fec569c  sign-off, both PASS    +0.211  0       +0.054  0         0      906,913
+release-2            fec569c  release, both PASS     +0.211  0       +0.054  0         0      906,913
+place-2              48dbecb  global route           +0.787  0       +0.058  0         --     834,784
+route-2              48dbecb  ECO, project checks    +0.330  0       +0.064  0         --     --
+rebuild-1            72d1319  released, identical    --      --      --      --        --     --
+drc-3                ff04199  sign-off, drc FAIL     --      --      --      --        3,386  --
+route-3              2c75edb  ECO, project checks    +0.236  0       +0.064  0         --     --
+drc-4                1bcdcfd  sign-off, drc FAIL     --      --      --      --        3,318  --
+signoff-8            bc291d9  sign-off, three PASS   +0.211  0       +0.054  0         0      906,913
+signoff-8 (compact)  bc291d9  sign-off, PASS         +0.204  0       +0.074  0         0      917,072
+release-3            bc291d9  release, three PASS    +0.211  0       +0.054  0         0      906,913
+release-3 (compact)  bc291d9  release, PASS          +0.204  0       +0.074  0         0      917,072
+===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
 slacks are sign-off's, with extracted parasitics, and DRC counts the kit's
@@ -46,3 +56,16 @@ drc check alone, with the kit's extra rules, on both configurations' GDS
 files (of the same geometry as release 1.0's). signoff-7 ran ``make signoff``
 on a clean checkout with the extra rules in both configurations' DRC, and
 release-2 is release 1.1 on its build.
+
+place-2, route-2 and route-3 are runs of the compact derivative
+``ring_hough_compact``: place-2 gives its placed and globally routed timing,
+route-2 its tree, routing and ECO stage, and route-3 the layout that stands,
+with its memory test controller guided beside the test pins; their slacks are
+the project's own at the ECO stage. rebuild-1 rebuilt the released design
+with the settings-driven scripts and found every database and view the same.
+drc-3 is a whole sign-off of the derivative's earlier layout that failed on
+the kit's filler rules, stopped before the released configurations ended, and
+drc-4 one of route-3's layout that failed on fill off the drawing grid.
+signoff-8            bc291d9  sign-off, three PASS   +0.211  0       +0.054  0         0      906,913
+changed design and the derivative (the first row gives the changed design,
+the second the derivative), and release-3 is release 1.2 on its build.
