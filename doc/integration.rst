@@ -27,13 +27,15 @@ corridors kept free, the block's TopMetal2 fill covers 33.2% of its area.
 =====  ============================================  =====  =====================================  ======
 Edge   Pins                                          Count  Position                               Layer
 =====  ============================================  =====  =====================================  ======
-north  ``clk``, ``rst_n``                            2      middle of the edge                     Metal2
-west   ``hit_valid``, ``hit_data``, ``hit_ready``    34     middle of the edge, by the intake      Metal3
-east   ``cand_valid``, ``cand_data``,                66     middle of the edge, by the output      Metal3
-       ``cand_ready``
-south  ``test_mode``, ``scan_en``, ``scan_in``,      21     west end, and the gaps of the south    Metal2
-       ``scan_out``, ``bist_start``,                        macro row
-       ``bist_done``, ``bist_fail``
+north  ``clk``, ``rst_n``                            2      middle of the edge, x = 1,077.12 and   Metal2
+                                                            1,079.52 um
+west   ``hit_valid``, ``hit_data``, ``hit_ready``    34     y = 876.12 to 959.28 um, by the        Metal3
+                                                            intake
+east   ``cand_valid``, ``cand_data``,                66     y = 367.08 to 530.88 um, by the        Metal3
+       ``cand_ready``                                       output
+south  ``test_mode``, ``scan_en``, ``scan_in``,      21     west end (x = 13.92 to 215.52 um),     Metal2
+       ``scan_out``, ``bist_start``,                        and the gaps of the south macro row
+       ``bist_done``, ``bist_fail``                         (x = 642.72 to 1,413.12 um)
 =====  ============================================  =====  =====================================  ======
 
 Every signal port is registered next to its pins. The hit stream leaves
@@ -47,8 +49,9 @@ Supply taps
 
 Each rail is fed at exactly five points, where the chip's TopMetal2 straps
 cross the block's north and south edges. The points lie at x = (2i + 1) W / 10
-from the west edge, for i = 0 to 4, where W is the block's width, so they are
-about 403 um apart.
+from the west edge, for i = 0 to 4, where W is the block's width. With W =
+2,131.20 um they lie at x = 213.12, 639.36, 1,065.60, 1,491.84 and 1,918.08
+um, 426.24 um apart.
 
 =====  ====================================
 Edge   West to east
@@ -270,3 +273,99 @@ the setup uncertainty of 0.23 ns. A model leaves out:
 
 The memory test and scan shift simulations run on the final netlist and are
 part of the hand-off.
+
+Compact derivative
+------------------
+
+``ring_hough_compact`` is the block laid out anew for the chip's next
+revision, which gives each engine a smaller slot. Its function is that of the
+hand-off database: the frozen RTL with the saturation-flag change of section
+Candidate word bit 63 applied to the RTL (``make eco-rtl``), so bit 63 carries
+the flag without a metal-only change. Ports, pin edges and layers, the clock,
+the three modes, the constraints and every target of the specification are
+those of the block. The derivative is built by ``make VARIANT=compact``
+targets in ``build/ring_hough_compact/`` and signed off by its own
+configuration, ``signoff/ring_hough_compact.toml``.
+
+The outline is 1,926.72 x 1,481.76 um (2.855 mm2, 18% less than the block's
+3.496 mm2), sized in the specification, section Floorplan, for 65%
+starting utilization at 1.3:1. The histogram pairs stand on the north edge,
+the accumulator pairs on the south edge 40 um clear of the east core edge,
+and the replay pair in the south half of the middle band.
+
+=====  ==============================  =====  ==================================  ======
+Edge   Pins                            Count  Position                            Layer
+=====  ==============================  =====  ==================================  ======
+north  ``clk``, ``rst_n``              2      x = 976.32 and 978.72 um, in the    Metal2
+                                              north row's middle gap
+west   ``hit_valid``, ``hit_data``,    34     y = 853.44 to 936.60 um             Metal3
+       ``hit_ready``
+east   ``cand_valid``, ``cand_data``,  66     y = 367.08 to 606.48 um             Metal3
+       ``cand_ready``
+south  ``scan_in[0]`` to [7]           8      x = 13.92 to 30.72 um               Metal2
+south  ``test_mode``, ``scan_out[7]``  13     x = 397.92 to 426.72 um             Metal2
+       to [0], ``scan_en``,
+       ``bist_start``, ``bist_fail``,
+       ``bist_done``
+=====  ==============================  =====  ==================================  ======
+
+All test pins lie in the south row's free west part, west of the accumulator
+pairs; none stands in a gap of the row.
+
+Each rail is fed at five points at x = (2i + 1) W / 10 of the new width W =
+1,926.72 um: x = 192.672, 578.016, 963.360, 1,348.704 and 1,734.048 um,
+385.344 um apart, with the rails in the order of section Supply taps. The
+supply pins are 6 x 10 um rectangles on TopMetal1 at the north and south
+edges, centred 5 um east (VDD) or west (VSS) of the feed position, and the
+TopMetal2 fill keeps out of a 40 um corridor of the full height centred on
+each feed position, as in the block. The TopMetal2 fill is the cell
+``ring_hough_compact_fill_TopMetal2``, so that both engines' GDS files can
+stand in one chip's layout without a name clash with the block's
+``ring_hough_fill_TopMetal2``.
+
+The clock reaches every register and macro clock pin of the derivative in
+the times below, on the extracted wires and with the 5% derate on every
+arrival, in each of the func, capture and shift modes (the project's clock
+check in run signoff-8). The largest slew at a register at the typical corner
+is 116 ps by that check and 148.4 ps by sign-off's, at a read-data register of
+the locus table, against 150 ps; the two figures' difference was not traced.
+
+======  ====================  ========
+Corner  Insertion delay       Skew
+======  ====================  ========
+slow    2.058 to 2.627 ns     0.568 ns
+typ     1.256 to 1.617 ns     0.361 ns
+fast    0.815 to 1.039 ns     0.224 ns
+======  ====================  ========
+
+The spread is wider than the block's (0.543 ns at the slow corner) and
+leaves 32 ps to the 0.6 ns limit. The derivative's timing models are written
+as the block's are, and their clock tree path, at zero input slew without the
+derate, is 1.91 to 2.45 ns in ``ring_hough_slow_1p08V_125C``, 1.17 to 1.51 ns
+in ``ring_hough_typ_1p20V_25C`` and 0.76 to 0.97 ns in
+``ring_hough_fast_1p32V_m40C``.
+
+In run signoff-8 the derivative has +0.204 ns of setup slack at the slow
+corner and +0.074 ns of hold slack at the fast corner, and its workload power is 67.1 mW. Its
+static drop from the five feed points is 0.66% at the workload power and
+1.28% (VSS) at 1.25 times it, against 2% per rail.
+
+What differs from release 1.1:
+
+- the outline, the macro arrangement and the pin positions above; the feed
+  points follow the width
+- the test pins all lie at the south row's west end, and the memory test
+  controller's registers beside them, held there during global placement
+- bit 63 of the candidate word comes from the RTL; no spare cell is used for
+  it, and the spare groups are all unused
+- Metal2 and Metal3 are filled with pieces of the whole free area, cut on a
+  5 um grid, instead of squares, because the macros cover 36% of the die and
+  square fill left both layers under the kit's 35% global density minimum
+- the clock tree is built to a skew target of 0.15 ns instead of 0.3 ns
+- its own hand-off views, written by ``make VARIANT=compact views`` into
+  ``build/ring_hough_compact/views/``, with the abstract and the three timing
+  models committed in ``views/compact/``; the block's views do not fit it
+
+The area attribute of the derivative's Liberty cells is 2,691,537 um2, which
+is not the die area (2,854,937 um2); the released models differ from their
+die area in the same way. The chip should take the outline from the LEF.
