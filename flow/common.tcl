@@ -7,6 +7,20 @@ foreach lef $env(MACRO_LEFS) {
   read_lef $lef
 }
 
+# The platform's estimate settings, which read_stage sources, also overwrite the layers' resistance in the
+# technology (20 ohm a Via1 to Via4 cut becomes 0.002 ohm). Extraction and drop analysis put the abstract's
+# values back first.
+set ::kit_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  dict set ::kit_resistance [$layer getName] [$layer getResistance]
+}
+
+proc use_kit_resistance {} {
+  dict for {name resistance} $::kit_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $resistance
+  }
+}
+
 proc read_stage {def} {
   read_def $def
   source $::env(PLATFORM_DIR)/setRC.tcl

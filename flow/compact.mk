@@ -45,6 +45,9 @@ export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 # 0.15 ns 0.568 ns.
 export CTS_MAX_SKEW = 0.15
 
+# repair on the extracted routes, with the kit's cut resistance
+export ROUTED_EXTRACTION_CUTS = kit
+
 # routing
 # Vertical wires from the denser middle band turn at the band's edge under the north row's middle pairs, where
 # a Metal4 cut that the rows don't have overflowed (113 at the first global route). The band keeps all of

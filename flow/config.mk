@@ -134,6 +134,10 @@ export CLOCK_SLEW_LIMIT = 0.150
 # the rules' nominal capacitance, scaled at each corner as sign-off takes it
 export SLOW_CAP_SCALE = 1.12
 export FAST_CAP_SCALE = 0.88
+# Extraction takes the kit's cut resistance (20 ohm a Via1 to Via4 cut). The released layout's repair was made
+# on an extraction that had the estimate settings' 0.002 ohm, and keeps it, so that its databases stay as
+# released; its sign-off reads the kit's values.
+export ROUTED_EXTRACTION_CUTS = estimate
 export ECO_SETUP_MARGIN = 0.3
 export ECO_REPAIR_PASSES = 10
 export ECO_SLEW_MARGIN = 10

@@ -3,11 +3,20 @@ read_lef $env(SC_LEF)
 foreach lef $env(MACRO_LEFS) {
   read_lef $lef
 }
+set kit_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  dict set kit_resistance [$layer getName] [$layer getResistance]
+}
 foreach lib $env(TYP_LIB_FILES) {
   read_liberty $lib
 }
 read_def $env(INPUT_DEF)
 source $env(PLATFORM_DIR)/setRC.tcl
+
+# the estimate settings overwrite the cuts' resistance, which the grid's drop depends on
+dict for {name resistance} $kit_resistance {
+  [[ord::get_db_tech] findLayer $name] setResistance $resistance
+}
 read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
