@@ -26,8 +26,8 @@ while {[llength $nets]} {
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins $name]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
-    puts $report [format "%s %s %.4f %.4f" [string map {\\ {}} $name] $kind \
-      [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+    puts $report [format "%s %s %.4f %.4f %.4f" [string map {\\ {}} $name] $kind \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
   }
 }
 close $report

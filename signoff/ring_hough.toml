@@ -106,6 +106,12 @@ command = "python3 scripts/check_clock.py func/slow=build/ring_hough/clock/func_
 says = "clock check failed"
 
 [[fault]]
+name = "clock_fall_slew_high"
+build = "python3 tests/faults/damage_report.py clock-pin build/ring_hough/clock/func_typ.txt u_control.bist_done/CLK --fall-slew 0.2"
+command = "python3 scripts/check_clock.py func/slow=build/ring_hough/clock/func_slow.txt func/fast=build/ring_hough/clock/func_fast.txt func/typ=build/ring_hough/clock/func_typ.txt --insertion 3.0 --skew 0.6 --slew 0.150"
+says = "FAIL func/typ: falling slew 200.0 ps at u_control.bist_done"
+
+[[fault]]
 name = "spare_group_removed"
 build = "python3 tests/faults/damage_def.py remove-spare-group build/ring_hough/cts/ring_hough.def --radius 140"
 command = "python3 scripts/check_spares.py --def build/ring_hough/cts/ring_hough.def --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"

@@ -18,6 +18,8 @@ def clock_pin(arguments):
                 fields[2] = f"{arguments.arrival:.4f}"
             if arguments.slew is not None:
                 fields[3] = f"{arguments.slew:.4f}"
+            if arguments.fall_slew is not None:
+                fields[4] = f"{arguments.fall_slew:.4f}"
             lines[index] = " ".join(fields)
             path.write_text("\n".join(lines) + "\n")
             return f"{path}: {' '.join(fields)}"
@@ -50,10 +52,11 @@ def main():
     parser = argparse.ArgumentParser(description="one planted mistake in a built report, rewritten in place")
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("clock-pin")
-    command.add_argument("report", help="clock report: pin, kind, arrival and slew in ns")
+    command.add_argument("report", help="clock report: pin, kind, arrival, rising and falling slew in ns")
     command.add_argument("pin")
     command.add_argument("--arrival", type=float, help="ns")
-    command.add_argument("--slew", type=float, help="ns")
+    command.add_argument("--slew", type=float, help="rising slew, ns")
+    command.add_argument("--fall-slew", type=float, help="ns")
     command = commands.add_parser("raise-drop")
     command.add_argument("report", help="static drop report")
     command.add_argument("rail", choices=["VDD", "VSS"])
