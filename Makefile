@@ -208,6 +208,19 @@ check-clock: $(CLOCK_DEF) $(CORNER_SCRIPTS) flow/clock_report.tcl
 print-%:
 	@echo $($*)
 
+# the clock path of the latest and of the earliest clock pin at the slow corner, stage by stage, on the placement's
+# estimates at the tree stage and on the extracted routes of the final database
+.PHONY: clock-trace
+clock-trace: $(CLOCK_DEF) $(CTS_DEF) flow/clock_trace.tcl
+	test -s $(CLOCK_REPORTS)/func_slow.txt || { echo "no clock report $(CLOCK_REPORTS)/func_slow.txt: run make check-clock first"; exit 1; }
+	sinks="$$(sort -k3 -g $(CLOCK_REPORTS)/func_slow.txt | awk 'NR == 1 {first = $$1} {last = $$1} END {print last, first}')"; \
+	CORNERS=slow INPUT_DEF=$(CTS_DEF) SDC=$(FUNC_SDC) PARASITICS=estimate SINKS="$$sinks" REPORT=$(CLOCK_REPORTS)/trace_estimate.txt \
+	  $(run_layout) -log $(CLOCK_REPORTS)/trace_estimate.log flow/clock_trace.tcl > /dev/null || { tail -20 $(CLOCK_REPORTS)/trace_estimate.log; exit 1; }; \
+	CORNERS=slow INPUT_DEF=$(CLOCK_DEF) SDC=$(FUNC_SDC) SPEF=$(CLOCK_SPEF_slow) PARASITICS=extracted SINKS="$$sinks" \
+	  REPORT=$(CLOCK_REPORTS)/trace_extracted.txt \
+	  $(run_layout) -log $(CLOCK_REPORTS)/trace_extracted.log flow/clock_trace.tcl > /dev/null || { tail -20 $(CLOCK_REPORTS)/trace_extracted.log; exit 1; }
+	@cat $(CLOCK_REPORTS)/trace_estimate.txt $(CLOCK_REPORTS)/trace_extracted.txt
+
 # worst setup and hold path of each class (read-increment-write loops, SRAM reads, ports, reset and test) in
 # every mode at the slow and fast corners, on the extracted routes of the final database
 MARGIN_CORNERS = slow fast

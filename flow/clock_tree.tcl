@@ -2,6 +2,9 @@ source flow/corners.tcl
 
 read_stage $env(INPUT_DEF)
 read_sdc $env(FLOW_SDC)
+if {$env(CLOCK_WIRE_LAYERS) ne ""} {
+  set_wire_rc -clock -layers $env(CLOCK_WIRE_LAYERS)
+}
 estimate_parasitics -placement
 
 # Spare gates and ties have no loads, so repair would take them out. The spare flops stay free until the tree is
@@ -13,9 +16,10 @@ set_dont_touch [lsearch -all -inline -not -glob $spares *_flop]
 
 # one tree from clk to every flop, clock gate and macro clock pin, at most eight loads a net
 set cells [expr {$env(CTS_CELLS) eq "" ? {} : [list -buf_list $env(CTS_CELLS)]}]
+set diameter [expr {$env(CTS_CLUSTER_DIAMETER) eq "" ? {} : [list -sink_clustering_max_diameter $env(CTS_CLUSTER_DIAMETER)]}]
 clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
   -max_skew $env(CTS_MAX_SKEW) -max_sink_slew $env(CTS_MAX_SINK_SLEW) -distance_between_buffers $env(CTS_BUF_DISTANCE) \
-  -apply_ndr none {*}$cells
+  -apply_ndr none {*}$cells {*}$diameter
 set_dont_touch [lsearch -all -inline -glob $spares *_flop]
 
 # port budgets follow the tree from here on

@@ -111,6 +111,8 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(TYP_CORNER).lib)
 export REPAIR_CORNERS = slow fast
 export CTS_CLUSTER_SIZE = 8
+# largest span of a leaf's sinks in um; empty leaves it to the tree builder
+export CTS_CLUSTER_DIAMETER =
 export CTS_BUF_DISTANCE = 300
 export CTS_MAX_SKEW = 0.3
 export CTS_MAX_SINK_SLEW = 0.22
@@ -124,6 +126,8 @@ export CTS_CELLS =
 # routes to this output slew at the slow corner, and the tree keeps to the two upper signal layers.
 export CLOCK_ROUTED_SLEW = 0.14
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
+# layers whose values the tree's wire estimates take; empty keeps the platform's clock wire values
+export CLOCK_WIRE_LAYERS =
 export HOLD_MARGIN = 0.03
 export SRAM_HOLD_MARGIN = 0.1
 export CLOCK_INSERTION_LIMIT = 3.0
