@@ -516,3 +516,39 @@ COMMITTED_VIEWS ?= views
 update-views: $(VIEWS_LEF) $(VIEWS_LIBS)
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $^ $(COMMITTED_VIEWS)/
+
+# Power of a layout at the typical corner, by group, unit and cell, from the activity of its sign-off's power
+# run, held to that sign-off's figure. The changed layout's breakdown stands beside the changed layout, a
+# derivative's in its own build folder. The layout, its parasitics and sign-off's outputs are read, never made
+# from here.
+ifeq ($(VARIANT),)
+POWER_DEF ?= $(METAL_ECO_DEF)
+POWER_SPEF ?= $(METAL_ECO_SPEF)
+POWER_SIGNOFF_DIR ?= $(patsubst %/,%,$(dir $(SIGNOFF_ECO_REPORT)))
+POWER_DIR ?= $(PATCHED_BUILD)/power
+POWER_TARGET = power-breakdown
+else
+POWER_DEF ?= $(ECO_DEF)
+POWER_SPEF ?= $(BUILD)/eco/eco.spef
+POWER_SIGNOFF_DIR ?= $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
+POWER_DIR ?= $(BUILD)/power
+POWER_TARGET = VARIANT=$(VARIANT) power-breakdown
+endif
+POWER_ACTIVITY = $(POWER_SIGNOFF_DIR)/activity/activity.tcl
+POWER_SIGNOFF_REPORT = $(POWER_SIGNOFF_DIR)/report.json
+# Sign-off extracts its own parasitics and reads macro views of its own. On the released layouts these moved
+# the total by 0.2 to 0.3%.
+POWER_TOLERANCE = 1.0
+
+.PHONY: power-breakdown
+power-breakdown:
+	@for file in $(POWER_DEF) $(POWER_SPEF) $(POWER_ACTIVITY) $(POWER_SIGNOFF_REPORT); do \
+	  test -f $$file || { echo "FAIL: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_DIR)
+	INPUT_DEF=$(POWER_DEF) SDC=$(FUNC_SDC) SPEF=$(POWER_SPEF) ACTIVITY=$(POWER_ACTIVITY) REPORT_DIR=$(POWER_DIR) \
+	  $(run_power) -log $(POWER_DIR)/power.log flow/power_breakdown.tcl > /dev/null || { tail -20 $(POWER_DIR)/power.log; exit 1; }
+	python3 scripts/power_breakdown.py --instances $(POWER_DIR)/instances.tsv --fanout $(POWER_DIR)/fanout.tsv \
+	  --groups $(POWER_DIR)/groups.txt --log $(POWER_DIR)/power.log --liberty $(firstword $(TYP_LIB_FILES)) \
+	  --signoff-report $(POWER_SIGNOFF_REPORT) --activity $(POWER_ACTIVITY) --layout $(POWER_DEF) --parasitics $(POWER_SPEF) \
+	  --corner $(TYP_CORNER) --tolerance-pct $(POWER_TOLERANCE) --target "$(POWER_TARGET)" --output $(POWER_DIR)/breakdown.txt
