@@ -67,3 +67,6 @@ export FILL_PREFIX = ring_hough_compact
 # is more crowded. Square fill left Metal2 at 32.8% and Metal3 at 34.7% of the die, under the kit's 35%
 # global minimum, so these two layers are filled whole (45.4% and 45.9%).
 export FILL_SOLID_LAYERS = Metal2 Metal3
+# Solid fill 0.43 um from the wires took 0.26 ns of setup slack from release 1.2's slowest path. At 0.8 um its
+# couplings to the wires beside it fall from 31.6 to 8.8 pF, and Metal2 still covers 38.8% of the die.
+export FILL_SOLID_KEEP_OUT = 0.8

@@ -62,6 +62,8 @@ export TOPMETAL2_CORRIDOR_WIDTH = 40
 export FILL_PREFIX = $(DESIGN_NAME)
 # metal layers filled whole rather than with squares
 export FILL_SOLID_LAYERS =
+# keep-out of solid fill from drawn shapes, in um; the squares keep 0.43 um
+export FILL_SOLID_KEEP_OUT = 0.43
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -79,7 +79,8 @@ class Filler(pya.TileOutputReceiver):
 
 
 # Layers named in solid_layers are filled whole instead of with squares, where squares leave the die short of
-# its density.
+# its density. Their keep-out from drawn shapes is solid_keep_out, which may be wider than the squares' own:
+# solid fill at 0.43 um runs beside the wires along their whole length and slows them.
 def solid_fill(number, keep_out, allowed):
     def shapes(datatype):
         index = layout.find_layer(number, datatype)
@@ -121,7 +122,9 @@ solid = set(solid_layers.split())
 for name, (number, keep_out, over_macros, squares) in FILLS.items():
     target = layout.layer(number, FILL)
     if name in solid:
-        pieces = solid_fill(number, keep_out, die if over_macros else die - macros)
+        if float(solid_keep_out) < keep_out:
+            raise RuntimeError(f"solid fill keep-out {solid_keep_out} um is under the {keep_out} um of layer {name}")
+        pieces = solid_fill(number, float(solid_keep_out), die if over_macros else die - macros)
         top.shapes(target).insert(pieces)
         print(f"fill {name}: {pieces.count()} pieces, {100.0 * pieces.area() / top.bbox().area():.1f} % of the die")
         continue
