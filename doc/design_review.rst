@@ -9,7 +9,9 @@ after those fixes, and E1 to E5 the metal-only change of the saturation flag,
 which was reviewed in the same way before it was built (E6 was found on its
 first layout). D1 to D6 concern the compact derivative ``ring_hough_compact``,
 whose plan was reviewed at 70% starting utilization before it was laid out and
-then changed to 65%. The table lists each finding with its failing case, its
+then changed to 65%. H1 to H5 concern the hand-off of release 1.2, whose
+layout picture, congestion map, worst paths, settings, run records and views
+were reviewed after its sign-off. The table lists each finding with its failing case, its
 severity, the fix or the reason for none, and the run that covers it.
 
 .. list-table::
@@ -305,6 +307,69 @@ severity, the fix or the reason for none, and the run that covers it.
      - the replay pair's place judged at global route from the congestion
        map (run place-2), and the congestion map of the layout that stands
        (run route-3)
+   * - H1
+     - Sign-off gave the derivative's typical clock slew as 148.4 ps at
+       ``u_center.u_locus_table.read_data[37]``, where the project's clock
+       check read 106 ps at that pin and 116 ps at most. Every extraction of
+       the project had put 0.002 ohm on a Via1 to Via4 cut instead of the
+       kit's 20 ohm, since the platform's estimate settings overwrite the
+       layers' resistance in the database, and the check read the rising
+       transition alone. The leaf of that register drove registers on both
+       sides of the locus table over a route of 996 um.
+     - serious
+     - Extraction and the drop analysis take the kit's layer resistance, the
+       check holds the larger of both transitions and fails on a line it
+       can't read, and the derivative's leaves span 100 um at most, less
+       than any macro's height. The released layout's repair keeps its
+       extraction, so that its databases stay as released.
+     - run clock-2, the fault ``clock_fall_slew_high``, and the clock checks
+       and sign-off of run signoff-9
+   * - H2
+     - The derivative's extracted skew lay 0.45 ns above the tree builder's
+       figure, and its target had been lowered to 0.15 ns without a cause.
+       The latest pin's path had five nets routed two to five times their
+       straight length round the locus table, and the earliest pin's path
+       was 0.23 ns earlier than estimated, since the estimates gave clock
+       wires four times the resistance of Metal4 and Metal5, on which the
+       tree is routed.
+     - serious
+     - The derivative's tree is estimated with the values of Metal4 and
+       Metal5 and has leaves of 100 um at most; its target stays at 0.15 ns,
+       since 0.3 ns gave 0.597 ns. The extracted skew is 0.488 ns. The
+       remaining 0.38 ns between the builder's figure and the extracted one
+       comes from branches that cross macro rows, and is listed as open.
+     - run clock-2 (``make clock-trace``), run signoff-9
+   * - H3
+     - The Liberty models gave the cell the area of its instances, 3,331,901
+       um2 for the block and 2,691,537 um2 for the derivative, where the
+       chip's area accounting reads the die, 3,496,276 and 2,854,937 um2.
+     - minor
+     - Each corner's model carries the die's area, and its build stops if
+       the model has other than one area attribute.
+     - the committed views of both outlines, held by sign-off's rebuilt
+       check (run signoff-9)
+   * - H4
+     - Timing is signed off on parasitics of the routed database, without
+       the metal fill that only the GDS carries. Taken as floating metal,
+       the fill took the changed block's setup slack at the slow corner from
+       +0.164 to -0.292 ns and the derivative's from +0.187 to -0.074 ns.
+     - serious
+     - ``make fill-timing`` times both layouts with their fill as floating
+       metal and as grounded metal. The derivative's solid fill keeps 0.8 um
+       from the wires, and the derivative keeps +0.268 ns of setup with its
+       fill. The changed block, kept as released, misses setup by 0.292 ns
+       with its fill on the paths from ``u_axis.event_ready`` to
+       ``u_axis.record``; this is open, and the integration notes say what
+       the hand-off SPEF leaves out.
+     - run fill-1 (``make fill-timing``)
+   * - H5
+     - Sign-off gives one power figure, and the power recovery of the next
+       revision needs it by group and unit.
+     - minor
+     - ``make power-breakdown`` gives the power by group, unit and cell
+       from the activity of the layout's sign-off at the typical corner,
+       and fails if its total is more than 1% from sign-off's.
+     - run power-1
 
 The review also recomputed the following and found them sound: the macro
 area of 1.037 mm2 and the die for 53% utilization, the north and south macro

@@ -70,15 +70,18 @@ Clock
 The insertion delay from the ``clk`` pin to every clock pin of a register or
 a macro is at most 3.0 ns, and the skew among them at most 0.6 ns, at every
 corner. Both engines and the concentrator are built to these figures, so that
-the top balances them without delay cells. In run signoff-6 the insertion
-delay of the hand-off database is 2.038 to 2.581 ns at the slow corner (skew
-0.543 ns), 1.254 to 1.599 ns at the typical (0.345 ns) and 0.819 to 1.049 ns
-at the fast corner (0.230 ns), over every register and macro clock pin, on
-the extracted wires and with the 5% derate on every arrival, in each of the
-func, capture and shift modes. These are the figures that the chip can rely
-on. Sign-off's own skew figure, over the register clock pins alone, is
-0.459 ns in the same run, since the SRAM clock pins set the early end of the
-spread.
+the top balances them without delay cells. In run signoff-9 the insertion
+delay of the hand-off database is 2.099 to 2.675 ns at the slow corner (skew
+0.576 ns), 1.306 to 1.700 ns at the typical (0.394 ns) and 0.872 to 1.155 ns
+at the fast corner (0.283 ns), over every register and macro clock pin, on
+the extracted wires with the kit's cut resistance and with the 5% derate on
+every arrival, in each of the func, capture and shift modes. These are the
+figures that the chip can rely on. The largest typical slew at a register is
+119.2 ps by the project's check and 119.4 ps by sign-off's. Sign-off's own
+skew figure, over the register clock pins alone, is 0.459 ns in the same run,
+since the SRAM clock pins set the early end of the spread. The figures of
+releases 1.0 to 1.2 (skew 0.543 ns) came from an extraction that left out the
+cuts' resistance; the layout is the same.
 
 Reset
 -----
@@ -210,7 +213,14 @@ The netlist is the gate-level Verilog of the same database, with scan chains,
 spare cells, decap and fill cells, and without supply pins. The SPEF files
 (``slow``, ``typ`` and ``fast``) come from one extraction of the routed wires
 at the rules' nominal values, as in the ECO stage, with the capacitance scaled
-by 1.12, 1.0 and 0.88. The SDC files are the committed constraints of the
+by 1.12, 1.0 and 0.88. From release 1.2.1 the extraction has the kit's cut
+resistance (20 ohm a Via1 to Via4 cut). The SPEF leaves out the metal fill,
+which stands only in the GDS, and couplings to it. Taken as floating metal,
+the fill adds about 10% of wire capacitance and takes the slow-corner setup
+slack of the paths from ``u_axis.event_ready`` to ``u_axis.record`` from
++0.164 to -0.292 ns in the project's extraction (run fill-1); hold changes by
+0.04 ns at most. The chip should time the block with fill-aware parasitics or
+leave that margin until a later release repairs those paths. The SDC files are the committed constraints of the
 func, capture and shift modes. They are copied rather than written from a
 timing session, because their port delays count from the mean clock arrival
 at the registers, which the sign-off procedures that they source find again on
@@ -271,6 +281,9 @@ the setup uncertainty of 0.23 ns. A model leaves out:
   add (no crosstalk analysis was run)
 - power and leakage
 
+The cell's area attribute in every model is the die's area, 3,496,276 um2
+(from release 1.2.1; before, it was the area of the instances).
+
 The memory test and scan shift simulations run on the final netlist and are
 part of the hand-off.
 
@@ -324,31 +337,29 @@ stand in one chip's layout without a name clash with the block's
 ``ring_hough_fill_TopMetal2``.
 
 The clock reaches every register and macro clock pin of the derivative in
-the times below, on the extracted wires and with the 5% derate on every
-arrival, in each of the func, capture and shift modes (the project's clock
-check in run signoff-8). The largest slew at a register at the typical corner
-is 116 ps by that check and 148.4 ps by sign-off's, at a read-data register of
-the locus table, against 150 ps; the two figures' difference was not traced.
+the times below, on the extracted wires with the kit's cut resistance and
+with the 5% derate on every arrival, in each of the func, capture and shift
+modes (the project's clock check in run signoff-9). The largest slew at a
+register at the typical corner is 64.1 ps by that check and 61.9 ps by
+sign-off's, against 150 ps.
 
 ======  ====================  ========
 Corner  Insertion delay       Skew
 ======  ====================  ========
-slow    2.058 to 2.627 ns     0.568 ns
-typ     1.256 to 1.617 ns     0.361 ns
-fast    0.815 to 1.039 ns     0.224 ns
+slow    2.002 to 2.490 ns     0.488 ns
+typ     1.251 to 1.571 ns     0.320 ns
+fast    0.835 to 1.055 ns     0.220 ns
 ======  ====================  ========
 
-The spread is wider than the block's (0.543 ns at the slow corner) and
-leaves 32 ps to the 0.6 ns limit. The derivative's timing models are written
-as the block's are, and their clock tree path, at zero input slew without the
-derate, is 1.91 to 2.45 ns in ``ring_hough_slow_1p08V_125C``, 1.17 to 1.51 ns
-in ``ring_hough_typ_1p20V_25C`` and 0.76 to 0.97 ns in
-``ring_hough_fast_1p32V_m40C``.
-
-In run signoff-8 the derivative has +0.204 ns of setup slack at the slow
-corner and +0.074 ns of hold slack at the fast corner, and its workload power is 67.1 mW. Its
-static drop from the five feed points is 0.66% at the workload power and
-1.28% (VSS) at 1.25 times it, against 2% per rail.
+The tree's leaves span 100 um at most, so that none drives registers on both
+sides of a macro (run clock-2). In run signoff-9 the derivative has +0.447 ns
+of setup slack at the slow corner and +0.061 ns of hold slack at the fast
+corner, and its workload power is 68.0 mW. Its static drop from the five feed
+points is 0.66% at the workload power and 1.21% (VDD) at 1.25 times it,
+against 2% per rail. Its SPEF leaves out the fill as the block's does; with
+the fill as floating metal its setup slack is +0.268 ns and its hold slack
++0.069 ns (run fill-1). Its Metal2 and Metal3 solid fill keeps 0.8 um from
+the wires.
 
 What differs from release 1.1:
 
@@ -361,11 +372,10 @@ What differs from release 1.1:
 - Metal2 and Metal3 are filled with pieces of the whole free area, cut on a
   5 um grid, instead of squares, because the macros cover 36% of the die and
   square fill left both layers under the kit's 35% global density minimum
-- the clock tree is built to a skew target of 0.15 ns instead of 0.3 ns
+- the clock tree is built to a skew target of 0.15 ns instead of 0.3 ns,
+  with leaves of 100 um at most and wires estimated on Metal4 and Metal5
 - its own hand-off views, written by ``make VARIANT=compact views`` into
   ``build/ring_hough_compact/views/``, with the abstract and the three timing
   models committed in ``views/compact/``; the block's views do not fit it
 
-The area attribute of the derivative's Liberty cells is 2,691,537 um2, which
-is not the die area (2,854,937 um2); the released models differ from their
-die area in the same way. The chip should take the outline from the LEF.
+The area attribute of the derivative's Liberty cells is its die area, 2,854,937 um2.

@@ -37,6 +37,12 @@ signoff-8            bc291d9  sign-off, three PASS   +0.211  0       +0.054  0  
 signoff-8 (compact)  bc291d9  sign-off, PASS         +0.204  0       +0.074  0         0      917,072
 release-3            bc291d9  release, three PASS    +0.211  0       +0.054  0         0      906,913
 release-3 (compact)  bc291d9  release, PASS          +0.204  0       +0.074  0         0      917,072
+clock-2              8aeedb8  ECO, project checks    +0.389  0       +0.066  0         --     --
+fill-1               711ba1b  fill in the timing     -0.292  -3.673  +0.048  --        --     --
+signoff-9            711ba1b  sign-off, three PASS   +0.211  0       +0.054  0         0      906,913
+signoff-9 (compact)  711ba1b  sign-off, PASS         +0.447  0       +0.061  0         0      917,870
+release-4            711ba1b  release, three PASS    +0.211  0       +0.054  0         0      906,913
+power-1              711ba1b  power breakdown        --      --      --      --        --     --
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -69,3 +75,9 @@ drc-4 one of route-3's layout that failed on fill off the drawing grid.
 signoff-8            bc291d9  sign-off, three PASS   +0.211  0       +0.054  0         0      906,913
 changed design and the derivative (the first row gives the changed design,
 the second the derivative), and release-3 is release 1.2 on its build.
+
+clock-2 traces the derivative's clock slew and skew and lays its tree out
+anew (slacks the project's at the ECO stage); fill-1 gives the changed
+block's timing with its fill as floating metal (the derivative's is in its
+record); signoff-9 and release-4 are release 1.2.1, and power-1 the power by
+group and unit on that build.
