@@ -310,16 +310,50 @@ ECO_NETLIST = $(BUILD)/eco/$(DESIGN_NAME).v
 .PHONY: eco
 eco: $(ECO_DEF) $(ECO_NETLIST)
 
+# The repair reads the routed design's parasitics, or those of a copy of it that carries its metal fill as
+# floating pieces, each reduced to the share that it passes on to ground.
+ECO_FILL_DIR = $(BUILD)/eco/fill
+ifeq ($(ECO_FILL_PARASITICS),1)
+ECO_REPAIR_SPEF = $(ECO_FILL_DIR)/floating.spef
+ECO_REPAIR_INPUTS = $(foreach corner,$(REPAIR_CORNERS),$(ECO_FILL_DIR)/floating_$(corner).spef)
+else
+ECO_REPAIR_SPEF = $(BUILD)/eco/routed.spef
+ECO_REPAIR_INPUTS =
+endif
+
+$(ECO_FILL_DIR)/inputs.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(SETTINGS_FILES) flow/stream_gds.py flow/fill_gds.py scripts/fill_shapes.py \
+	  scripts/fill_nets.py flow/fill_extract.tcl scripts/floating_fill.py)
+
+$(ECO_FILL_DIR)/floating_slow.spef $(ECO_FILL_DIR)/floating_fast.spef &: $(ECO_FILL_DIR)/inputs.sha
+	$(run_stream) flow/stream_gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd input_def=$(FINAL_DEF) -rd design=$(DESIGN_NAME) \
+	  -rd output_gds=$(@D)/routed.gds > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	$(run_stream) flow/fill_gds.py -rd input_gds=$(@D)/routed.gds -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) \
+	  -rd solid_layers="$(FILL_SOLID_LAYERS)" -rd solid_keep_out=$(FILL_SOLID_KEEP_OUT) -rd square_keep_out=$(FILL_SQUARE_KEEP_OUT) \
+	  -rd threads=$(THREADS) -rd feeds=$(words $(SUPPLY_FEEDS_NORTH)) -rd corridor_width=$(TOPMETAL2_CORRIDOR_WIDTH) \
+	  -rd output_gds=$(@D)/filled.gds > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
+	$(run_stream) scripts/fill_shapes.py -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd input_gds=$(@D)/filled.gds \
+	  -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) -rd output=$(@D)/fill_shapes.txt \
+	  > $(@D)/fill_shapes.log 2>&1 || { tail -20 $(@D)/fill_shapes.log; exit 1; }
+	python3 scripts/fill_nets.py --def $(FINAL_DEF) --shapes $(@D)/fill_shapes.txt --output $(@D)/floating.def
+	INPUT_DEF=$(@D)/floating.def SPEF=$(@D)/floating.spef \
+	  $(run_layout) -log $(@D)/extract_floating.log flow/fill_extract.tcl > /dev/null || { tail -20 $(@D)/extract_floating.log; exit 1; }
+	python3 scripts/floating_fill.py --spef $(@D)/floating.spef \
+	  $(foreach corner,$(REPAIR_CORNERS),--corner $(corner)=$(@D)/floating_$(corner).spef) \
+	  > $(@D)/floating_fill.log 2>&1 || { tail -20 $(@D)/floating_fill.log; exit 1; }
+	@cat $(@D)/floating_fill.log
+
 $(BUILD)/eco/inputs.sha: private THREADS = $(ROUTE_THREADS)
-$(BUILD)/eco/inputs.sha: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) $(GLOBAL_ROUTE_GUIDE) $(FLOW_SDC) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) flow/sram_hold.tcl \
-	  flow/extract.tcl flow/eco.tcl)
+$(BUILD)/eco/inputs.sha: $(FINAL_DEF) $(ECO_REPAIR_INPUTS) FORCE
+	$(call stamp,$(FINAL_DEF) $(ECO_REPAIR_INPUTS) $(GLOBAL_ROUTE_GUIDE) $(FLOW_SDC) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) \
+	  flow/sram_hold.tcl flow/extract.tcl flow/eco.tcl)
 
 $(ECO_DEF): private THREADS = $(ROUTE_THREADS)
 $(ECO_DEF): $(BUILD)/eco/inputs.sha
 	INPUT_DEF=$(FINAL_DEF) SPEF=$(@D)/routed.spef REPORT=$(@D)/routed.rpt STEP=routed CORNERS="$(REPAIR_CORNERS)" \
 	  $(run_layout) -log $(@D)/extract_routed.log flow/extract.tcl > /dev/null || { tail -20 $(@D)/extract_routed.log; exit 1; }
-	INPUT_DEF=$(FINAL_DEF) GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) SPEF=$(@D)/routed.spef OUTPUT_DEF=$@ OUTPUT_NETLIST=$(ECO_NETLIST) \
+	INPUT_DEF=$(FINAL_DEF) GUIDE_FILE=$(GLOBAL_ROUTE_GUIDE) SPEF=$(ECO_REPAIR_SPEF) OUTPUT_DEF=$@ OUTPUT_NETLIST=$(ECO_NETLIST) \
 	  REPORT_DIR=$(@D) CORNERS="$(REPAIR_CORNERS)" \
 	  $(run_layout) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
 	INPUT_DEF=$@ SPEF=$(@D)/eco.spef REPORT=$(@D)/eco.rpt STEP=eco CORNERS="$(REPAIR_CORNERS)" \
@@ -372,7 +406,7 @@ $(BUILD)/final/fill_inputs.sha: $(STREAM_GDS) FORCE
 
 $(FINAL_GDS): $(BUILD)/final/fill_inputs.sha
 	$(run_stream) flow/fill_gds.py -rd input_gds=$(STREAM_GDS) -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) -rd solid_layers="$(FILL_SOLID_LAYERS)" \
-	  -rd solid_keep_out=$(FILL_SOLID_KEEP_OUT) -rd threads=$(THREADS) \
+	  -rd solid_keep_out=$(FILL_SOLID_KEEP_OUT) -rd square_keep_out=$(FILL_SQUARE_KEEP_OUT) -rd threads=$(THREADS) \
 	  -rd feeds=$(words $(SUPPLY_FEEDS_NORTH)) -rd corridor_width=$(TOPMETAL2_CORRIDOR_WIDTH) -rd output_gds=$@ \
 	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 	@grep -h '^fill' $(@D)/fill.log
@@ -613,3 +647,17 @@ $(FILL_TIMING_DIR)/fill_timing.txt: $(FILL_TIMING_DIR)/inputs.sha
 	  cat $(@D)/floating_fill.log; \
 	  for corner in $(FILL_TIMING_CORNERS); do tail -n +2 $(@D)/timing_$$corner.txt; done; } > $@.new
 	mv $@.new $@
+
+# One setup path at the slow corner, stage by stage, without and with the metal fill: each cell's place, the
+# arrival, slew, fanout and load at each pin, and what each stage loses to the fill.
+TRACE_FROM ?= u_axis.event_ready$$_DFF_PP0_/CLK
+TRACE_TO ?= u_axis.record[285]$$_DFFE_PP0P_/D
+TRACE_DIR ?= $(FILL_TIMING_DIR)
+
+.PHONY: path-trace
+path-trace: $(FILL_TIMING_DIR)/fill_timing.txt flow/path_trace.tcl scripts/path_trace.py
+	CORNERS=slow INPUT_DEF=$(FILL_LAYOUT_DEF) SDC=$(FUNC_SDC) FROM='$(TRACE_FROM)' TO='$(TRACE_TO)' \
+	  SPEFS="$(FILL_TIMING_DIR)/unfilled_slow.spef $(FILL_TIMING_DIR)/floating_slow.spef" REPORT=$(TRACE_DIR)/path_trace.raw \
+	  $(run_layout) -log $(TRACE_DIR)/path_trace.log flow/path_trace.tcl > /dev/null || { tail -20 $(TRACE_DIR)/path_trace.log; exit 1; }
+	python3 scripts/path_trace.py $(TRACE_DIR)/path_trace.raw > $(TRACE_DIR)/path_trace.txt
+	@cat $(TRACE_DIR)/path_trace.txt

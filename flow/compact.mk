@@ -39,21 +39,10 @@ export PLACEMENT_GUIDES = u_mbist 0 0 400 320
 # released one.
 export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-# Leaves span 100 um at most, less than the height of any macro (118 um), so that no leaf drives registers on
-# both sides of one. Leaves of up to 200 um had put the locus table's read-data registers below the table and
-# their buffer above it, on a route of 996 um round the table's end, which gave the typical slew of 148 ps there.
-export CTS_CLUSTER_DIAMETER = 100
-# The tree's wires keep to Metal4 and Metal5 and are estimated with those layers' values. The platform's clock
-# wire values have four times their resistance, so the builder saw short direct branches about 0.2 ns later than
-# extraction does.
-export CLOCK_WIRE_LAYERS = Metal4 Metal5
-# The builder's skew still lies about 0.38 ns under the extracted one, mostly from branches that cross a macro
-# row and route two to three times their straight length. Built to the released 0.3 ns the extracted skew came
-# out at 0.597 ns, and to 0.15 ns at 0.488 ns.
-export CTS_MAX_SKEW = 0.15
-
-# repair on the extracted routes, with the kit's cut resistance
-export ROUTED_EXTRACTION_CUTS = kit
+# The derivative was repaired without its fill and with the earlier stages' hold margin, and keeps 0.268 ns of
+# setup with its fill (release 1.2.1), so its layout stays as released.
+export ECO_FILL_PARASITICS = 0
+export ECO_HOLD_MARGIN = 0.03
 
 # routing
 # Vertical wires from the denser middle band turn at the band's edge under the north row's middle pairs, where

@@ -62,8 +62,10 @@ export TOPMETAL2_CORRIDOR_WIDTH = 40
 export FILL_PREFIX = $(DESIGN_NAME)
 # metal layers filled whole rather than with squares
 export FILL_SOLID_LAYERS =
-# keep-out of solid fill from drawn shapes, in um; the squares keep 0.43 um
+# keep-out of solid fill from drawn shapes, in um
 export FILL_SOLID_KEEP_OUT = 0.43
+# keep-out of square fill from drawn shapes on Metal2 to Metal5, in um
+export FILL_SQUARE_KEEP_OUT = 0.43
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -113,10 +115,15 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
                        $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(TYP_CORNER).lib)
 export REPAIR_CORNERS = slow fast
 export CTS_CLUSTER_SIZE = 8
-# largest span of a leaf's sinks in um; empty leaves it to the tree builder
-export CTS_CLUSTER_DIAMETER =
+# Leaves span 100 um at most, less than the height of any macro (118 um), so that no leaf drives registers on
+# both sides of one. Leaves of up to 200 um had put the derivative's locus-table read-data registers below the
+# table and their buffer above it, on a route of 996 um round the table's end (typical slew 148 ps).
+export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 300
-export CTS_MAX_SKEW = 0.3
+# The builder's skew lies about 0.38 ns under the extracted one, mostly from branches that cross a macro row
+# and route two to three times their straight length. On the derivative, built to 0.3 ns the extracted skew
+# came out at 0.597 ns, and to 0.15 ns at 0.488 ns.
+export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SINK_SLEW = 0.22
 # A strong root buffer: with the tree builder's own pick, the 221 spare flops among the sinks gave a tree 0.5 ns
 # later.
@@ -128,8 +135,10 @@ export CTS_CELLS =
 # routes to this output slew at the slow corner, and the tree keeps to the two upper signal layers.
 export CLOCK_ROUTED_SLEW = 0.14
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
-# layers whose values the tree's wire estimates take; empty keeps the platform's clock wire values
-export CLOCK_WIRE_LAYERS =
+# The tree's wires keep to Metal4 and Metal5 and are estimated with those layers' values. The platform's clock
+# wire values have four times their resistance, so the builder saw short direct branches about 0.2 ns later than
+# extraction does.
+export CLOCK_WIRE_LAYERS = Metal4 Metal5
 export HOLD_MARGIN = 0.03
 export SRAM_HOLD_MARGIN = 0.1
 export CLOCK_INSERTION_LIMIT = 3.0
@@ -140,11 +149,15 @@ export CLOCK_SLEW_LIMIT = 0.150
 # the rules' nominal capacitance, scaled at each corner as sign-off takes it
 export SLOW_CAP_SCALE = 1.12
 export FAST_CAP_SCALE = 0.88
-# Extraction takes the kit's cut resistance (20 ohm a Via1 to Via4 cut). The released layout's repair was made
-# on an extraction that had the estimate settings' 0.002 ohm, and keeps it, so that its databases stay as
-# released; its sign-off reads the kit's values.
-export ROUTED_EXTRACTION_CUTS = estimate
+# The repair on the routed design sees the metal fill: the routed layout is streamed and filled as the hand-off
+# GDS is, and each fill piece is extracted as floating metal beside the wires. The fill took 0.18 ns of setup on
+# average from the 1,000 worst endpoints of the changed layout of release 1.2.1, which was repaired without it.
+export ECO_FILL_PARASITICS = 1
 export ECO_SETUP_MARGIN = 0.3
+# The flow's constraints leave scan_en free, and the scan-in paths then take the shift arcs of the first flops.
+# In functional mode, where scan_en is held low, the same paths read 0.044 ns less hold slack at the fast
+# corner, so the routed repair keeps a wider hold margin than the earlier stages.
+export ECO_HOLD_MARGIN = 0.1
 export ECO_REPAIR_PASSES = 10
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10

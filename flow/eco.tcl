@@ -64,7 +64,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin $env(ECO_SLEW_MARGIN) -cap_margin $env(ECO_CAP_MARGIN)
 repair_timing -setup -skip_pin_swap -setup_margin $env(ECO_SETUP_MARGIN) -max_passes $env(ECO_REPAIR_PASSES)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
 repair_design -slew_margin $env(ECO_SLEW_MARGIN) -cap_margin $env(ECO_CAP_MARGIN)
 
 # A block input that is still over its slew limit gets a buffer right in front of it. Such a pin is left

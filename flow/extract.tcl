@@ -29,9 +29,7 @@ proc write_scaled_spef {source target scale} {
 }
 
 # parasitics of the routed metal at the platform's rules, one extraction for both corners
-if {!($env(STEP) eq "routed" && $env(ROUTED_EXTRACTION_CUTS) eq "estimate")} {
-  use_kit_resistance
-}
+use_kit_resistance
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $env(SPEF)

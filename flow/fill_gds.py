@@ -13,6 +13,8 @@ FILLS = {
     "TopMetal1": (126, 3.2, True, [(5.0, 8.0, (0.0, 0.0))]),
     "TopMetal2": (134, 3.2, True, [(5.0, 8.0, (0.0, 0.0))]),
 }
+# the signal layers, whose square fill may keep a wider distance from the wires
+ROUTING_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 DRAWING = 0
 FILL = 22
 NO_FILL = 23
@@ -120,6 +122,10 @@ def on_grid(box):
 
 solid = set(solid_layers.split())
 for name, (number, keep_out, over_macros, squares) in FILLS.items():
+    if name in ROUTING_LAYERS:
+        if float(square_keep_out) < keep_out:
+            raise RuntimeError(f"square fill keep-out {square_keep_out} um is under the {keep_out} um of layer {name}")
+        keep_out = float(square_keep_out)
     target = layout.layer(number, FILL)
     if name in solid:
         if float(solid_keep_out) < keep_out:
