@@ -42,7 +42,7 @@ place: $(PLACE_DEF) $(BUILD)/place/timing.rpt
 # its own scratch copy, since a derivative's make may read the same stamp beside another.
 define stamp
 @mkdir -p $(@D)
-@new=$@.$$$$.new; { sha256sum $(1); echo "threads $(THREADS)"; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+@new=$@.$$$$.new; { sha256sum $(1); echo "threads $(THREADS)"; $(if $(2),echo "$(2)";) } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -382,13 +382,15 @@ $(FINAL_GDS): $(BUILD)/final/fill_inputs.sha
 # static drop at a multiple of the workload's power, fed at the supply pins alone
 IR_DROP_DEF ?= $(ECO_DEF)
 IR_DROP_DIR ?= $(BUILD)/ir_drop
+# layers left at the estimate settings' resistance, to compare with the kit's (none by default)
+IR_DROP_ESTIMATE_LAYERS ?=
 IR_DROP_REPORT = $(IR_DROP_DIR)/ir_drop.rpt
 
 $(IR_DROP_DIR)/inputs.sha: $(IR_DROP_DEF) FORCE
-	$(call stamp,$(IR_DROP_DEF) $(FUNC_SDC) $(SETTINGS_FILES) flow/ir_drop.tcl)
+	$(call stamp,$(IR_DROP_DEF) $(FUNC_SDC) $(SETTINGS_FILES) flow/ir_drop.tcl,$(if $(IR_DROP_ESTIMATE_LAYERS),estimate layers $(IR_DROP_ESTIMATE_LAYERS)))
 
 $(IR_DROP_REPORT): $(IR_DROP_DIR)/inputs.sha
-	INPUT_DEF=$(IR_DROP_DEF) REPORT=$@ REPORT_DIR=$(@D) \
+	INPUT_DEF=$(IR_DROP_DEF) REPORT=$@ REPORT_DIR=$(@D) IR_DROP_ESTIMATE_LAYERS="$(IR_DROP_ESTIMATE_LAYERS)" \
 	  $(run_layout) -log $(@D)/ir_drop.log flow/ir_drop.tcl > /dev/null || { tail -20 $(@D)/ir_drop.log; exit 1; }
 
 ir_drop: $(IR_DROP_REPORT)

@@ -13,9 +13,17 @@ foreach lib $env(TYP_LIB_FILES) {
 read_def $env(INPUT_DEF)
 source $env(PLATFORM_DIR)/setRC.tcl
 
-# the estimate settings overwrite the cuts' resistance, which the grid's drop depends on
+# The estimate settings overwrite the resistance of Metal1 to Metal5 and of every cut, which the grid's drop
+# depends on. Layers named in IR_DROP_ESTIMATE_LAYERS keep the estimate's value, to compare the two.
+foreach name $env(IR_DROP_ESTIMATE_LAYERS) {
+  if {![dict exists $kit_resistance $name]} {
+    error "IR_DROP_ESTIMATE_LAYERS: no layer $name in the technology"
+  }
+}
 dict for {name resistance} $kit_resistance {
-  [[ord::get_db_tech] findLayer $name] setResistance $resistance
+  if {$name ni $env(IR_DROP_ESTIMATE_LAYERS)} {
+    [[ord::get_db_tech] findLayer $name] setResistance $resistance
+  }
 }
 read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
