@@ -43,6 +43,7 @@ signoff-9            711ba1b  sign-off, three PASS   +0.211  0       +0.054  0  
 signoff-9 (compact)  711ba1b  sign-off, PASS         +0.447  0       +0.061  0         0      917,870
 release-4            711ba1b  release, three PASS    +0.211  0       +0.054  0         0      906,913
 power-1              711ba1b  power breakdown        --      --      --      --        --     --
+drop-1               e832ee4  static drop by layer   --      --      --      --        --     --
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -80,4 +81,6 @@ clock-2 traces the derivative's clock slew and skew and lays its tree out
 anew (slacks the project's at the ECO stage); fill-1 gives the changed
 block's timing with its fill as floating metal (the derivative's is in its
 record); signoff-9 and release-4 are release 1.2.1, and power-1 the power by
-group and unit on that build.
+group and unit on that build. drop-1 gives the project's static drop of
+release 1.2.1's layouts with the kit's and the estimate settings' layer
+resistance, one layer at a time.
