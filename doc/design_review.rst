@@ -11,7 +11,8 @@ first layout). D1 to D6 concern the compact derivative ``ring_hough_compact``,
 whose plan was reviewed at 70% starting utilization before it was laid out and
 then changed to 65%. H1 to H5 concern the hand-off of release 1.2, whose
 layout picture, congestion map, worst paths, settings, run records and views
-were reviewed after its sign-off. The table lists each finding with its failing case, its
+were reviewed after its sign-off, and H6 the derivation of the static drop
+after release 1.2.1. The table lists each finding with its failing case, its
 severity, the fix or the reason for none, and the run that covers it.
 
 .. list-table::
@@ -311,7 +312,7 @@ severity, the fix or the reason for none, and the run that covers it.
      - Sign-off gave the derivative's typical clock slew as 148.4 ps at
        ``u_center.u_locus_table.read_data[37]``, where the project's clock
        check read 106 ps at that pin and 116 ps at most. Every extraction of
-       the project had put 0.002 ohm on a Via1 to Via4 cut instead of the
+       the project had put 2 ohm on a Via1 to Via4 cut instead of the
        kit's 20 ohm, since the platform's estimate settings overwrite the
        layers' resistance in the database, and the check read the rising
        transition alone. The leaf of that register drove registers on both
@@ -370,6 +371,19 @@ severity, the fix or the reason for none, and the run that covers it.
        from the activity of the layout's sign-off at the typical corner,
        and fails if its total is more than 1% from sign-off's.
      - run power-1
+   * - H6
+     - The specification derived the static drop as 1.39% on VDD, the figure
+       of releases up to 1.2, where release 1.2.1's analysis of the same
+       layout reads 1.28%, and no record said which layer's resistance moved
+       it. The earlier figure had every layer at the platform's estimate
+       values, with Metal1 at 1.367 ohm a square against the kit's 0.135
+       and 2 ohm a Via1 to Via4 cut against 20.
+     - minor
+     - The drop analysis can leave named layers at the estimate values
+       (``IR_DROP_ESTIMATE_LAYERS``, none by default) and stops on a name the
+       technology lacks. The specification derives the drop from the kit's
+       values, 15.3 mV (1.28%) on VDD, and names the layers that move it.
+     - run drop-1
 
 The review also recomputed the following and found them sound: the macro
 area of 1.037 mm2 and the die for 53% utilization, the north and south macro

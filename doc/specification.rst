@@ -699,10 +699,19 @@ workload. A static drop is linear in current, so the limit at the workload's
 own power is 2% / 1.25 = 1.6%, which is 19.2 mV at the nominal 1.2 V. The
 drop is analyzed with the activity of the workload's power window. A first
 estimate of the drop is 4 to 15 mV at 1.25 times the power, against 24 mV.
-In run signoff-5 the workload's power window draws 67.8 mW. Sign-off's static
-drop at that power is 0.68%, and the project's own analysis at 1.25 x 67.8 =
-84.7 mW gives 16.7 mV (1.39%) on VDD and 16.1 mV (1.34%) on VSS, with the
-worst points in the middle band near (1,253, 608) and (1,381, 598) um.
+
+The project's own analysis takes the kit's resistance for every layer, the
+technology LEF's sheet resistance of each metal and resistance of each cut
+(20 ohm a Via1 to Via4 cut, 4 ohm a TopVia1 cut). In run signoff-9 the
+changed block's workload power window draws 67.89 mW, and sign-off's static
+drop at that power is 0.68%. The project's analysis at 1.25 x 67.89 = 84.9 mW
+gives 15.3 mV (1.28%) on VDD and 14.9 mV (1.24%) on VSS, with the worst
+points near (1,307, 783) and (1,318, 771) um (run drop-1). The figure moves
+most with the Metal1 rails, the Metal5 stripes, the two-cut via stacks from
+each rail to the stripes and the TopVia1 cuts, and by 0.1 mV at most with
+Metal2 to Metal4. Releases up to 1.2 read 1.39% on VDD, because the
+platform's estimate settings had given Metal1 ten times the kit's sheet
+resistance and every cut a tenth of the kit's resistance.
 
 Timing budgets
 ==============
