@@ -400,7 +400,7 @@ ir_drop: $(IR_DROP_REPORT)
 # netlists, and the static drop is then taken at the workload's power from that sign-off's report. Two whole
 # sign-offs side by side take most of the machine's memory, so run it with make -j2.
 SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-spares check-decap scan-sim xprop-sim bist-sim margins \
-  $(VARIANT_CHECKS)
+  check-fill-timing $(VARIANT_CHECKS)
 
 .PHONY: signoff signoff-frozen signoff-eco signoff-compact signoff-layout
 signoff: signoff-frozen signoff-eco signoff-compact
@@ -420,9 +420,9 @@ signoff-layout: $(FINAL_GDS) $(IR_DROP_REPORT) $(VARIANT_VIEWS)
 	$(MAKE) --no-print-directory ir_drop WORKLOAD_POWER_MW=$${power:-missing} || status=1; \
 	exit $$status
 
-# the changed layout's checks: chains, spares, decap, front-end layers, clock, timing of the loops, the proof
-# of its netlist, and the netlist simulations
-ECO_CHECKS = eco-check-scan eco-spares check-xor eco-timing eco-equivalence eco-scan-sim
+# the changed layout's checks: chains, spares, decap, front-end layers, clock, timing of the loops and with the
+# fill, the proof of its netlist, and the netlist simulations
+ECO_CHECKS = eco-check-scan eco-spares check-xor eco-timing eco-fill-timing eco-equivalence eco-scan-sim
 ECO_CLOCK_SETTINGS = CLOCK_DEF=$(METAL_ECO_DEF) CLOCK_REPORTS=$(PATCHED_BUILD)/clock \
   CLOCK_SPEF_slow=$(METAL_ECO_TIMING)/metal_eco_slow.spef CLOCK_SPEF_fast=$(METAL_ECO_TIMING)/metal_eco_fast.spef \
   CLOCK_SPEF_typ=$(METAL_ECO_SPEF)
@@ -553,25 +553,35 @@ power-breakdown:
 	  --signoff-report $(POWER_SIGNOFF_REPORT) --activity $(POWER_ACTIVITY) --layout $(POWER_DEF) --parasitics $(POWER_SPEF) \
 	  --corner $(TYP_CORNER) --tolerance-pct $(POWER_TOLERANCE) --target "$(POWER_TARGET)" --output $(POWER_DIR)/breakdown.txt
 
-# What the metal fill of the hand-off GDS does to its timing. The fill is added to copies of the routed
+# What the metal fill of a layout's GDS does to its timing. The fill is added to copies of the routed
 # database twice: each piece as a signal net of its own, whose couplings are reduced to the grounded share that
 # floating metal passes on with its other neighbours quiet, and all of it as one grounded net, which bounds the
-# effect from above. Each corner is timed in a session of its own with the functional constraints.
-ifeq ($(VARIANT),)
-FILL_TIMING_DIR ?= $(PATCHED_BUILD)/fill_timing
-endif
+# effect from above. Each corner is timed in a session of its own with the functional constraints. The
+# frozen block and a derivative are timed as built, the changed block with its own settings.
 FILL_TIMING_DIR ?= $(BUILD)/fill_timing
-FILL_LAYOUT_DEF ?= $(VIEWS_DEF)
-FILL_LAYOUT_GDS ?= $(VIEWS_GDS)
+FILL_LAYOUT_DEF ?= $(ECO_DEF)
+FILL_LAYOUT_GDS ?= $(FINAL_GDS)
+ECO_FILL_SETTINGS = FILL_TIMING_DIR=$(PATCHED_BUILD)/fill_timing FILL_LAYOUT_DEF=$(METAL_ECO_DEF) FILL_LAYOUT_GDS=$(METAL_ECO_GDS)
 FILL_TIMING_CORNERS = slow fast
+# The capture and shift modes are left out. They clock at 40 ns against the functional 7.5 ns, far more than the
+# fill takes from a path (0.6 ns at most in run fill-1), and their hold paths are the functional ones: test_mode
+# only bypasses the reset synchronizer, whose hold is not timed, and the scan inputs of the flops are timed for
+# hold in functional mode too. Only the port budgets and loads differ.
 FILL_PATH_COUNT = 1000
 FILL_CHANGED_PATHS = 5
 FILL_TIMING_SCRIPTS = scripts/fill_shapes.py flow/fill_def.tcl scripts/fill_nets.py flow/fill_extract.tcl \
   scripts/floating_fill.py flow/extract.tcl flow/fill_timing.tcl
 
-.PHONY: fill-timing
+.PHONY: fill-timing check-fill-timing eco-fill-timing
 fill-timing: $(FILL_TIMING_DIR)/fill_timing.txt
 	@cat $<
+
+# setup at the slow corner and hold at both, with the fill floating, held to zero slack
+check-fill-timing: $(FILL_TIMING_DIR)/fill_timing.txt scripts/check_fill_timing.py
+	python3 scripts/check_fill_timing.py $<
+
+eco-fill-timing:
+	$(MAKE) --no-print-directory check-fill-timing $(ECO_FILL_SETTINGS)
 
 $(FILL_TIMING_DIR)/inputs.sha: $(FILL_LAYOUT_DEF) $(FILL_LAYOUT_GDS) FORCE
 	$(call stamp,$(FILL_LAYOUT_DEF) $(FILL_LAYOUT_GDS) $(FUNC_SDC) $(FLOW_SDC) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) \
