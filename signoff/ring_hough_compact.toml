@@ -170,3 +170,9 @@ build = "python3 tests/faults/damage_netlist.py tie-pin build/ring_hough_compact
 command = "make VARIANT=compact bist-sim NETLIST_STAGE=eco THREADS=4"
 says = "FAIL: clean run: bist_fail is 1 after 7695 cycles, expected 0"
 needs = ["build/ring_hough_compact/eco/ring_hough.def", "build/ring_hough_compact/sim/eco/ring_hough.v"]
+
+[[fault]]
+name = "fill_setup_negative"
+build = "python3 tests/faults/damage_report.py fill-slack build/ring_hough_compact/fill_timing/fill_timing.txt slow setup -0.050"
+command = "python3 scripts/check_fill_timing.py build/ring_hough_compact/fill_timing/fill_timing.txt"
+says = 'FAIL build/ring_hough_compact/fill_timing/fill_timing\.txt: slow setup: -0\.050 ns with floating fill'

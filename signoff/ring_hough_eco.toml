@@ -115,3 +115,11 @@ build = "python3 tests/faults/damage_gds.py move-cell build/ring_hough_eco/final
 command = "klayout -b -r scripts/xor_gds.py -rd layer_properties=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd first_gds=build/ring_hough/final/ring_hough.gds -rd second_gds=build/ring_hough_eco/final/ring_hough.gds -rd design=ring_hough -rd threads=4"
 says = "FAIL GatPoly.drawing"
 needs = ["build/ring_hough/final/ring_hough.gds", "build/ring_hough_eco/final/ring_hough.gds"]
+
+# The changed block misses setup at the slow corner with its fill (run fill-1), which make signoff reports, so
+# the fill check's fault plants a hold mistake and its command holds hold alone, which the changed layout passes.
+[[fault]]
+name = "fill_hold_negative"
+build = "python3 tests/faults/damage_report.py fill-slack build/ring_hough_eco/fill_timing/fill_timing.txt fast hold -0.020"
+command = "python3 scripts/check_fill_timing.py build/ring_hough_eco/fill_timing/fill_timing.txt --held slow:hold fast:hold"
+says = 'FAIL build/ring_hough_eco/fill_timing/fill_timing\.txt: fast hold: -0\.020 ns with floating fill'

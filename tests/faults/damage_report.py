@@ -48,6 +48,19 @@ def raise_drop(arguments):
     return f"{path}: drop at {worst['Instance']} times {arguments.factor}"
 
 
+def fill_slack(arguments):
+    path = Path(arguments.report)
+    lines = path.read_text().splitlines()
+    label = re.compile(rf"corner {arguments.corner} {arguments.fill} fill: ")
+    figure = re.compile(rf"(?<={arguments.check} )[-+]?\d+\.\d+(?= ns)")
+    for index, line in enumerate(lines):
+        if label.match(line):
+            lines[index] = figure.sub(f"{arguments.slack:.3f}", line, count=1)
+            path.write_text("\n".join(lines) + "\n")
+            return f"{path}: {lines[index]}"
+    sys.exit(f"no line for the {arguments.fill} fill at corner {arguments.corner} in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="one planted mistake in a built report, rewritten in place")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -62,9 +75,16 @@ def main():
     command.add_argument("rail", choices=["VDD", "VSS"])
     command.add_argument("factor", type=float)
     command.add_argument("--supply", type=float, required=True)
+    command = commands.add_parser("fill-slack")
+    command.add_argument("report", help="fill timing report")
+    command.add_argument("corner")
+    command.add_argument("check", choices=["setup", "hold"])
+    command.add_argument("slack", type=float, help="ns")
+    command.add_argument("--fill", choices=["floating", "grounded", "without"], default="floating")
     arguments = parser.parse_args()
 
-    print({"clock-pin": clock_pin, "raise-drop": raise_drop}[arguments.command](arguments))
+    commands = {"clock-pin": clock_pin, "raise-drop": raise_drop, "fill-slack": fill_slack}
+    print(commands[arguments.command](arguments))
 
 
 if __name__ == "__main__":
