@@ -159,4 +159,4 @@ needs = ["build/ring_hough/eco/ring_hough.def", "build/ring_hough/sim/eco/ring_h
 name = "fill_hold_negative"
 build = "python3 tests/faults/damage_report.py fill-slack build/ring_hough/fill_timing/fill_timing.txt fast hold -0.020"
 command = "python3 scripts/check_fill_timing.py build/ring_hough/fill_timing/fill_timing.txt --held slow:hold fast:hold"
-says = 'FAIL build/ring_hough/fill_timing/fill_timing\.txt: fast hold: -0\.020 ns with floating fill'
+says = "FAIL build/ring_hough/fill_timing/fill_timing.txt: fast hold: -0.020 ns with floating fill"
