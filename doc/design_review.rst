@@ -354,8 +354,11 @@ severity, the fix or the reason for none, and the run that covers it.
        the fill took the changed block's setup slack at the slow corner from
        +0.164 to -0.292 ns and the derivative's from +0.187 to -0.074 ns.
      - serious
-     - ``make fill-timing`` times both layouts with their fill as floating
-       metal and as grounded metal. The derivative's solid fill keeps 0.8 um
+     - ``make fill-timing`` times a layout with its fill as floating metal
+       and as grounded metal, and ``make signoff`` holds the setup and hold
+       slack of every layout with its floating fill to zero (``make
+       check-fill-timing``, ``make eco-fill-timing``). The derivative's solid
+       fill keeps 0.8 um
        from the wires, and the derivative keeps +0.268 ns of setup with its
        fill. The changed block, kept as released, misses setup by 0.292 ns
        with its fill on the paths from ``u_axis.event_ready`` to
