@@ -37,13 +37,19 @@ proc worst_path {check} {
 }
 
 set corner $env(CORNERS)
+set mode $env(MODE)
+# functional lines keep the report's first form, the test modes' lines begin with the mode
+set scene "corner $corner"
+if {$mode ne "func"} {
+  set scene "$mode $scene"
+}
 set path_count $env(FILL_PATH_COUNT)
 set checks {max setup min hold}
 set cases {floating grounded}
 
 # worst endpoints of each check without fill
 read_extracted $env(INPUT_DEF) $env(SDC) $env(UNFILLED_SPEF)
-set lines [list [summary "corner $corner without fill" $env(UNFILLED_SPEF)]]
+set lines [list [summary "$scene without fill" $env(UNFILLED_SPEF)]]
 set endpoints {}
 foreach {check name} $checks {
   foreach path [find_timing_paths -path_delay $check -group_path_count $path_count -endpoint_path_count 1] {
@@ -56,7 +62,7 @@ foreach {check name} $checks {
   }
 }
 if {[dict size $endpoints] == 0} {
-  puts "FAIL: no timing paths found at corner $corner"
+  puts "FAIL: no timing paths found at corner $corner in mode $mode"
   exit 1
 }
 
@@ -66,7 +72,7 @@ set worst_lines {}
 foreach fill $cases {
   set spef $env([string toupper $fill]_SPEF)
   read_spef $spef
-  lappend lines [summary "corner $corner $fill fill" $spef]
+  lappend lines [summary "$scene $fill fill" $spef]
   foreach {check name} $checks {
     set worst [worst_path $check]
     set endpoint [get_full_name [get_property $worst endpoint]]
@@ -74,7 +80,7 @@ foreach fill $cases {
     if {[dict exists $endpoints [list $check $endpoint]]} {
       set before [format "%.3f ns" [dict get $endpoints [list $check $endpoint] without]]
     }
-    lappend worst_lines [format "corner %s worst %s, %s fill: %.3f ns at %s from %s, without fill %s" $corner $name \
+    lappend worst_lines [format "%s worst %s, %s fill: %.3f ns at %s from %s, without fill %s" $scene $name \
       $fill [get_property $worst slack] $endpoint [get_full_name [get_property $worst startpoint]] $before]
   }
   dict for {key value} $endpoints {
@@ -99,8 +105,8 @@ foreach {check name} $checks {
     set mean_floating [expr {$mean_floating + [lindex $row 5] / [llength $rows]}]
     set mean_grounded [expr {$mean_grounded + [lindex $row 6] / [llength $rows]}]
   }
-  lappend lines [format "corner %s %s: %d endpoints, the %d worst of each group, slack change floating worst %+.3f ns, mean %+.4f ns, grounded worst %+.3f ns, mean %+.4f ns" \
-    $corner $name [llength $rows] $path_count [lindex $rows 0 5] $mean_floating \
+  lappend lines [format "%s %s: %d endpoints, the %d worst of each group, slack change floating worst %+.3f ns, mean %+.4f ns, grounded worst %+.3f ns, mean %+.4f ns" \
+    $scene $name [llength $rows] $path_count [lindex $rows 0 5] $mean_floating \
     [lindex [lsort -real -index 6 $rows] 0 6] $mean_grounded]
   foreach row [lrange $rows 0 $env(FILL_CHANGED_PATHS)-1] {
     lassign $row endpoint startpoint without floating grounded

@@ -153,10 +153,10 @@ command = "make bist-sim NETLIST_STAGE=eco THREADS=4"
 says = "FAIL: clean run: bist_fail is 1 after 7695 cycles, expected 0"
 needs = ["build/ring_hough/eco/ring_hough.def", "build/ring_hough/sim/eco/ring_hough.v"]
 
-# The released block misses setup at the slow corner with its fill (run fill-1), which make signoff reports, so
-# this fault plants a hold mistake and its command holds hold alone, which the released layout passes.
+# The frozen block misses setup at the slow corner with its fill, which make signoff reports, so the fill
+# check's fault plants a hold mistake and its command holds hold alone, which the frozen layout passes.
 [[fault]]
 name = "fill_hold_negative"
 build = "python3 tests/faults/damage_report.py fill-slack build/ring_hough/fill_timing/fill_timing.txt fast hold -0.020"
 command = "python3 scripts/check_fill_timing.py build/ring_hough/fill_timing/fill_timing.txt --held slow:hold fast:hold"
-says = "FAIL build/ring_hough/fill_timing/fill_timing.txt: fast hold: -0.020 ns with floating fill"
+says = "FAIL build/ring_hough/fill_timing/fill_timing.txt: func fast hold: -0.020 ns with floating fill"

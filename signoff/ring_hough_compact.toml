@@ -175,4 +175,4 @@ needs = ["build/ring_hough_compact/eco/ring_hough.def", "build/ring_hough_compac
 name = "fill_setup_negative"
 build = "python3 tests/faults/damage_report.py fill-slack build/ring_hough_compact/fill_timing/fill_timing.txt slow setup -0.050"
 command = "python3 scripts/check_fill_timing.py build/ring_hough_compact/fill_timing/fill_timing.txt"
-says = "FAIL build/ring_hough_compact/fill_timing/fill_timing.txt: slow setup: -0.050 ns with floating fill"
+says = "FAIL build/ring_hough_compact/fill_timing/fill_timing.txt: func slow setup: -0.050 ns with floating fill"

@@ -122,4 +122,4 @@ needs = ["build/ring_hough/final/ring_hough.gds", "build/ring_hough_eco/final/ri
 name = "fill_hold_negative"
 build = "python3 tests/faults/damage_report.py fill-slack build/ring_hough_eco/fill_timing/fill_timing.txt fast hold -0.020"
 command = "python3 scripts/check_fill_timing.py build/ring_hough_eco/fill_timing/fill_timing.txt --held slow:hold fast:hold"
-says = "FAIL build/ring_hough_eco/fill_timing/fill_timing.txt: fast hold: -0.020 ns with floating fill"
+says = "FAIL build/ring_hough_eco/fill_timing/fill_timing.txt: func fast hold: -0.020 ns with floating fill"

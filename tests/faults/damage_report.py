@@ -51,14 +51,15 @@ def raise_drop(arguments):
 def fill_slack(arguments):
     path = Path(arguments.report)
     lines = path.read_text().splitlines()
-    label = re.compile(rf"corner {arguments.corner} {arguments.fill} fill: ")
+    scene = f"corner {arguments.corner}" if arguments.mode == "func" else f"{arguments.mode} corner {arguments.corner}"
+    label = re.compile(rf"{scene} {arguments.fill} fill: ")
     figure = re.compile(rf"(?<={arguments.check} )[-+]?\d+\.\d+(?= ns)")
     for index, line in enumerate(lines):
         if label.match(line):
             lines[index] = figure.sub(f"{arguments.slack:.3f}", line, count=1)
             path.write_text("\n".join(lines) + "\n")
             return f"{path}: {lines[index]}"
-    sys.exit(f"no line for the {arguments.fill} fill at corner {arguments.corner} in {path}")
+    sys.exit(f"no line for the {arguments.fill} fill at corner {arguments.corner} in mode {arguments.mode} in {path}")
 
 
 def main():
@@ -81,6 +82,7 @@ def main():
     command.add_argument("check", choices=["setup", "hold"])
     command.add_argument("slack", type=float, help="ns")
     command.add_argument("--fill", choices=["floating", "grounded", "without"], default="floating")
+    command.add_argument("--mode", default="func")
     arguments = parser.parse_args()
 
     commands = {"clock-pin": clock_pin, "raise-drop": raise_drop, "fill-slack": fill_slack}
