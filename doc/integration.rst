@@ -224,21 +224,20 @@ couplings to the signal wires reduced to the grounded share that it passes on
 while its other neighbours are quiet, and once more as one grounded net,
 which bounds the effect from above. With the floating fill, the slack of
 setup at the slow corner and of hold at the slow and fast corners must not be
-negative in functional mode. The capture and shift modes are not timed with the fill,
-because they clock at 40 ns and their hold paths are those of functional
-mode. The hand-off layout fails this check. The fill adds about 10% of wire
-capacitance and takes the slow-corner setup slack of the paths from
-``u_axis.event_ready`` to ``u_axis.record`` from +0.164 to -0.292 ns
-(-0.306 ns grounded) in the project's extraction (run fill-1), while hold
-changes by 0.04 ns at most. The chip should time the block with fill-aware
-parasitics or leave that margin until a later release repairs those paths.
+negative in any of the func, capture and shift modes. The hand-off layout
+fails this check. The fill adds about 10% of wire capacitance and takes the
+slow-corner setup slack of the paths from ``u_axis.event_ready`` to
+``u_axis.record`` from +0.164 to -0.292 ns (-0.306 ns grounded) in the
+project's extraction (run fill-1, functional mode), while hold changes by
+0.04 ns at most. The chip should time the block with fill-aware parasitics or
+leave that margin until a later release repairs those paths.
 
 The SDC files are the committed constraints of the func, capture and shift
 modes. They are copied rather than written from a timing session, because
 their port delays count from the mean clock arrival at the registers, which
 the sign-off procedures that they source find again on the database and
-corner they are read with. A written copy would fix one
-reference register and drop the reason given for each exception.
+corner they are read with. A written copy would fix one reference register
+and drop the reason given for each exception.
 
 The abstract is a block of 2,131.20 x 1,640.52 um. Its signal pins lie on the
 edges and layers given in section Outline and pins, and its supply pins are
@@ -371,8 +370,8 @@ corner, and its workload power is 68.0 mW. Its static drop from the five feed
 points is 0.66% at the workload power and 1.21% (VDD) at 1.25 times it,
 against 2% per rail. Its SPEF leaves out the fill as the block's does; with
 the fill as floating metal its setup slack is +0.268 ns and its hold slack
-+0.069 ns (run fill-1), so it passes the fill check of section Hand-off views. Its Metal2 and Metal3 solid fill keeps 0.8 um from
-the wires.
++0.069 ns in functional mode (run fill-1). Its Metal2 and Metal3 solid fill
+keeps 0.8 um from the wires.
 
 What differs from release 1.1:
 
