@@ -436,7 +436,7 @@ ir_drop: $(IR_DROP_REPORT)
 # netlists, and the static drop is then taken at the workload's power from that sign-off's report. Two whole
 # sign-offs side by side take most of the machine's memory, so run it with make -j2.
 SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-spares check-decap scan-sim xprop-sim bist-sim margins \
-  $(VARIANT_CHECKS)
+  check-fill-timing $(VARIANT_CHECKS)
 
 .PHONY: signoff signoff-frozen signoff-eco signoff-compact signoff-layout
 signoff: signoff-frozen signoff-eco signoff-compact
@@ -456,9 +456,9 @@ signoff-layout: $(FINAL_GDS) $(IR_DROP_REPORT) $(VARIANT_VIEWS)
 	$(MAKE) --no-print-directory ir_drop WORKLOAD_POWER_MW=$${power:-missing} || status=1; \
 	exit $$status
 
-# the changed layout's checks: chains, spares, decap, front-end layers, clock, timing of the loops, the proof
-# of its netlist, and the netlist simulations
-ECO_CHECKS = eco-check-scan eco-spares check-xor eco-timing eco-equivalence eco-scan-sim
+# the changed layout's checks: chains, spares, decap, front-end layers, clock, timing of the loops and with the
+# fill, the proof of its netlist, and the netlist simulations
+ECO_CHECKS = eco-check-scan eco-spares check-xor eco-timing eco-fill-timing eco-equivalence eco-scan-sim
 ECO_CLOCK_SETTINGS = CLOCK_DEF=$(METAL_ECO_DEF) CLOCK_REPORTS=$(PATCHED_BUILD)/clock \
   CLOCK_SPEF_slow=$(METAL_ECO_TIMING)/metal_eco_slow.spef CLOCK_SPEF_fast=$(METAL_ECO_TIMING)/metal_eco_fast.spef \
   CLOCK_SPEF_typ=$(METAL_ECO_SPEF)
@@ -589,28 +589,35 @@ power-breakdown:
 	  --signoff-report $(POWER_SIGNOFF_REPORT) --activity $(POWER_ACTIVITY) --layout $(POWER_DEF) --parasitics $(POWER_SPEF) \
 	  --corner $(TYP_CORNER) --tolerance-pct $(POWER_TOLERANCE) --target "$(POWER_TARGET)" --output $(POWER_DIR)/breakdown.txt
 
-# What the metal fill of the hand-off GDS does to its timing. The fill is added to copies of the routed
+# What the metal fill of a layout's GDS does to its timing. The fill is added to copies of the routed
 # database twice: each piece as a signal net of its own, whose couplings are reduced to the grounded share that
 # floating metal passes on with its other neighbours quiet, and all of it as one grounded net, which bounds the
-# effect from above. Each corner is timed in a session of its own with the functional constraints.
-ifeq ($(VARIANT),)
-FILL_TIMING_DIR ?= $(PATCHED_BUILD)/fill_timing
-endif
+# effect from above. Each mode and corner is timed in a session of its own. The frozen block and a derivative
+# are timed as built, the changed block with its own settings.
 FILL_TIMING_DIR ?= $(BUILD)/fill_timing
-FILL_LAYOUT_DEF ?= $(VIEWS_DEF)
-FILL_LAYOUT_GDS ?= $(VIEWS_GDS)
+FILL_LAYOUT_DEF ?= $(ECO_DEF)
+FILL_LAYOUT_GDS ?= $(FINAL_GDS)
+ECO_FILL_SETTINGS = FILL_TIMING_DIR=$(PATCHED_BUILD)/fill_timing FILL_LAYOUT_DEF=$(METAL_ECO_DEF) FILL_LAYOUT_GDS=$(METAL_ECO_GDS)
 FILL_TIMING_CORNERS = slow fast
+FILL_TIMING_MODES = func capture shift
 FILL_PATH_COUNT = 1000
 FILL_CHANGED_PATHS = 5
 FILL_TIMING_SCRIPTS = scripts/fill_shapes.py flow/fill_def.tcl scripts/fill_nets.py flow/fill_extract.tcl \
   scripts/floating_fill.py flow/extract.tcl flow/fill_timing.tcl
 
-.PHONY: fill-timing
+.PHONY: fill-timing check-fill-timing eco-fill-timing
 fill-timing: $(FILL_TIMING_DIR)/fill_timing.txt
 	@cat $<
 
+# setup at the slow corner and hold at both, in every mode with the fill floating, held to zero slack
+check-fill-timing: $(FILL_TIMING_DIR)/fill_timing.txt scripts/check_fill_timing.py
+	python3 scripts/check_fill_timing.py $< --modes $(FILL_TIMING_MODES)
+
+eco-fill-timing:
+	$(MAKE) --no-print-directory check-fill-timing $(ECO_FILL_SETTINGS)
+
 $(FILL_TIMING_DIR)/inputs.sha: $(FILL_LAYOUT_DEF) $(FILL_LAYOUT_GDS) FORCE
-	$(call stamp,$(FILL_LAYOUT_DEF) $(FILL_LAYOUT_GDS) $(FUNC_SDC) $(FLOW_SDC) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) \
+	$(call stamp,$(FILL_LAYOUT_DEF) $(FILL_LAYOUT_GDS) $(MODE_SDCS) $(FLOW_SDC) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) \
 	  flow/sram_hold.tcl $(FILL_TIMING_SCRIPTS))
 
 $(FILL_TIMING_DIR)/fill_timing.txt: $(FILL_TIMING_DIR)/inputs.sha
@@ -633,21 +640,23 @@ $(FILL_TIMING_DIR)/fill_timing.txt: $(FILL_TIMING_DIR)/inputs.sha
 	  $(foreach corner,$(FILL_TIMING_CORNERS),--corner $(corner)=$(@D)/floating_$(corner).spef) \
 	  > $(@D)/floating_fill.log 2>&1 || { tail -20 $(@D)/floating_fill.log; exit 1; }
 	@cat $(@D)/floating_fill.log
-	for corner in $(FILL_TIMING_CORNERS); do \
-	  rm -f $(@D)/timing_$$corner.txt; \
-	  CORNERS=$$corner INPUT_DEF=$(FILL_LAYOUT_DEF) SDC=$(FUNC_SDC) UNFILLED_SPEF=$(@D)/unfilled_$$corner.spef \
-	    FLOATING_SPEF=$(@D)/floating_$$corner.spef GROUNDED_SPEF=$(@D)/grounded_$$corner.spef \
-	    FILL_PATH_COUNT=$(FILL_PATH_COUNT) FILL_CHANGED_PATHS=$(FILL_CHANGED_PATHS) REPORT=$(@D)/timing_$$corner.txt \
-	    $(run_layout) -log $(@D)/timing_$$corner.log flow/fill_timing.tcl > /dev/null || { tail -20 $(@D)/timing_$$corner.log; exit 1; }; \
-	  grep -q "^corner $$corner floating fill: setup" $(@D)/timing_$$corner.txt \
-	    || { echo "FAIL: no timing with floating fill at corner $$corner in $(@D)/timing_$$corner.txt"; exit 1; }; \
-	done
+	for mode in $(FILL_TIMING_MODES); do for corner in $(FILL_TIMING_CORNERS); do \
+	  report=$(@D)/timing_$${mode}_$$corner; rm -f $$report.txt; \
+	  CORNERS=$$corner MODE=$$mode INPUT_DEF=$(FILL_LAYOUT_DEF) SDC=constraints/$(DESIGN_NAME)_$$mode.sdc \
+	    UNFILLED_SPEF=$(@D)/unfilled_$$corner.spef FLOATING_SPEF=$(@D)/floating_$$corner.spef GROUNDED_SPEF=$(@D)/grounded_$$corner.spef \
+	    FILL_PATH_COUNT=$(FILL_PATH_COUNT) FILL_CHANGED_PATHS=$(FILL_CHANGED_PATHS) REPORT=$$report.txt \
+	    $(run_layout) -log $$report.log flow/fill_timing.tcl > /dev/null || { tail -20 $$report.log; exit 1; }; \
+	  grep -q "corner $$corner floating fill: setup" $$report.txt \
+	    || { echo "FAIL: no timing with floating fill at corner $$corner in $$report.txt"; exit 1; }; \
+	done; done
 	{ echo "generated by make fill-timing with scripts/fill_shapes.py, flow/fill_def.tcl, scripts/fill_nets.py, flow/extract.tcl, flow/fill_extract.tcl, scripts/floating_fill.py and flow/fill_timing.tcl"; \
 	  echo "layout $(FILL_LAYOUT_DEF), with the fill of $(FILL_LAYOUT_GDS) floating, each piece reduced to grounded capacitance on its signal neighbours with the other neighbours quiet, and grounded as one net, which bounds the effect from above"; \
-	  echo "timed with $(FUNC_SDC) and propagated clocks, the extracted capacitance scaled by $(SLOW_CAP_SCALE) at the slow corner and $(FAST_CAP_SCALE) at the fast one"; \
+	  echo "timed with constraints/$(DESIGN_NAME)_MODE.sdc for the modes $(FILL_TIMING_MODES) and propagated clocks, the extracted capacitance scaled by $(SLOW_CAP_SCALE) at the slow corner and $(FAST_CAP_SCALE) at the fast one"; \
 	  grep -h '^fill shapes' $(@D)/fill_shapes.log; \
 	  cat $(@D)/floating_fill.log; \
-	  for corner in $(FILL_TIMING_CORNERS); do tail -n +2 $(@D)/timing_$$corner.txt; done; } > $@.new
+	  for mode in $(FILL_TIMING_MODES); do for corner in $(FILL_TIMING_CORNERS); do \
+	    tail -n +2 $(@D)/timing_$${mode}_$$corner.txt; \
+	  done; done; } > $@.new
 	mv $@.new $@
 
 # One setup path at the slow corner, stage by stage, without and with the metal fill: each cell's place, the
