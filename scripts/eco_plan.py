@@ -48,6 +48,10 @@ BUFFER_LENGTH = 30.0
 HOLD_STAGES = 3
 # clearance in um of a detour round the end of a macro
 DETOUR_CLEARANCE = 10.0
+# longest tap, as a route in um from a new pin to the nearest pin of the frozen net, and the cost in um of a
+# spare whose tap would be longer
+TAP_LENGTH = 150.0
+LONG_TAP_PENALTY = 1000.0
 
 
 def clean(name):
@@ -435,7 +439,12 @@ class Planner:
         inverted = {}
         for number, cluster in enumerate(clusters):
             block = f"{name}.vote[{number}]"
-            not_voting = self.gate("mux", block, ("bank", bank, "valid"), TIE_HIGH, ("bank", bank, "take"))
+            valid = ("bank", bank, "valid")
+            # Where valid and take lie on either side of the bank's macro, no one spare can tap both within the tap
+            # length, so an XOR beside valid relays it to the mux beside take.
+            if self.apart(valid, ("bank", bank, "take")) > 2 * TAP_LENGTH:
+                valid = self.gate("xor", block, valid, TIE_LOW)
+            not_voting = self.gate("mux", block, valid, TIE_HIGH, ("bank", bank, "take"))
             yield block, tuple(sum(places[byte][axis] for byte in cluster) / len(cluster) for axis in (0, 1))
             for byte in cluster:
                 block = f"{name}.byte[{byte}]"
@@ -528,6 +537,15 @@ class Planner:
     def route_length(self, first, second):
         corners = self.route(first, second)
         return sum(manhattan(a, b) for a, b in zip(corners, corners[1:]))
+
+    def apart(self, first, second):
+        """Shortest route between the pins of two frozen signals, over the copies that a tap may use."""
+        def pins(source):
+            nets = self.source_nets(source)
+            nets = [net for net in nets if not self.reaches_macro(net)] or nets
+            return [self.centre(instance) for net in nets for instance, _ in self.nets.get(net, [])
+                    if instance in self.components]
+        return min(self.route_length(a, b) for a in pins(first) for b in pins(second))
 
     @staticmethod
     def along(corners, fraction):
@@ -725,7 +743,9 @@ class Planner:
                 target = leaves[leaf][1]
             taps = [self.source_nets(source) for source in gate["inputs"]
                     if isinstance(source, tuple) and source[0] == "bank"]
-            self.cells[index] = self.take(gate["kind"], target, block, taps)
+            bounded = [self.source_nets(source) for source in gate["inputs"]
+                       if isinstance(source, tuple) and source[0] in ("signal", "net")]
+            self.cells[index] = self.take(gate["kind"], target, block, taps, bounded)
             if leaves:
                 place = self.centre(self.cells[index])
                 leaf = min(leaves, key=lambda net: math.dist(leaves[net][1], place))
@@ -803,13 +823,14 @@ class Planner:
         self.notes.append(f"spare groups that can be used alone: {free} of {len(self.groups)}")
         print(self.notes[-1])
 
-    def take(self, kind, place, block, taps=()):
+    def take(self, kind, place, block, taps=(), bounded=()):
         """The nearest free cell of a kind, in a group that this function already uses, one that another function
         uses, or an untouched one whose loss leaves every cell a complete unused group, in that order of cost.
-        A cell that taps a vote bank's nets is chosen by the wire to those nets alone."""
-        return self.commit(kind, place, block, self.choices(kind, place, block, taps))
+        A cell that taps a vote bank's nets is chosen by the wire to those nets alone. A cell whose tap on any
+        frozen net would be longer than the tap length is taken only where no other will do."""
+        return self.commit(kind, place, block, self.choices(kind, place, block, taps, bounded))
 
-    def choices(self, kind, place, block, taps=()):
+    def choices(self, kind, place, block, taps=(), bounded=()):
         choices = []
         for key, members in self.groups.items():
             name = members.get(kind)
@@ -822,10 +843,14 @@ class Planner:
                 penalty = GROUP_PENALTY
             else:
                 penalty = 0.0 if block in owners else SHARED_PENALTY
+            # each tap measured to the copy that the connection will take
+            centre = self.centre(name)
+            lengths = [self.tap_length(self.nearest(nets, centre), centre) for nets in list(taps) + list(bounded)]
             if taps:
-                cost = sum(min(self.tap_length(net, self.centre(name)) for net in nets) for nets in taps)
+                cost = sum(lengths[:len(taps)])
             else:
-                cost = math.dist(self.centre(name), place) + penalty
+                cost = math.dist(centre, place) + penalty
+            cost += LONG_TAP_PENALTY * sum(length > TAP_LENGTH for length in lengths)
             choices.append((cost, key, name))
         return choices
 
@@ -960,8 +985,8 @@ class Planner:
     def nearest(self, nets, place):
         """The copy of a signal nearest a place among those with room for one more load under the fanout limit.
         Each buffer between a copy and its source counts as wire, a hold delay cell as several buffers."""
-        room = [net for net in nets if len(self.nets.get(net, [])) - 1 + self.extra_loads.get(net, 0) < self.fanout] \
-            if hasattr(self, "extra_loads") else nets
+        extra_loads = getattr(self, "extra_loads", {})
+        room = [net for net in nets if len(self.nets.get(net, [])) - 1 + extra_loads.get(net, 0) < self.fanout]
         # a copy that reaches a macro pin is left alone where another will do, because the macros' pins have a
         # far tighter slew limit than the cells'
         room = [net for net in room if not self.reaches_macro(net)] or room
@@ -1170,6 +1195,10 @@ def main():
     planner.test_pins()
     failed = planner.check()
     planner.report(arguments.report)
+    for label, net, cell, pin, length in planner.taps:
+        if length > TAP_LENGTH:
+            failed += 1
+            print(f"FAIL tap {label} on {net} to {cell}/{pin} is {length:.1f} um, over {TAP_LENGTH:.0f} um")
     if failed:
         print("eco plan failed")
         return 1
@@ -1178,8 +1207,9 @@ def main():
     for gate in planner.gates:
         used[gate["kind"]] += 1
     loops = [length for label, _, _, _, length in planner.taps if ".g_bank[" in label]
+    longest = max(length for _, _, _, _, length in planner.taps)
     print(f"eco plan: {len(planner.connect)} connections, spare cells {dict(used)} in {len(planner.touched)} groups, "
-          f"{len(planner.scan)} scan links, bank taps {max(loops):.1f} um at most")
+          f"{len(planner.scan)} scan links, bank taps {max(loops):.1f} um at most, every tap {longest:.1f} um at most")
     return 0
 
 
