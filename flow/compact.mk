@@ -32,6 +32,10 @@ export PLACE_DENSITY = 0.62
 # plan has it; left free, the placer spread them from x = 553 to 1,409 um and y = 363 to 1,293 um.
 export PLACEMENT_GUIDES = u_mbist 0 0 400 320
 
+# spare cells
+# The derivative carries the change in its RTL, so its groups stand on the grid alone.
+export SPARE_BESIDE =
+
 # clock tree
 # Left to its own pick, the tree builder kept to buffers here, which by its own estimate add 21% to the
 # latency. The accumulator channels, the sinks farthest from the clock pin, then came 18 ps over the insertion

@@ -102,6 +102,10 @@ export DISTRIBUTION_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SPARE_PITCH = 130
 export SPARE_REACH = 150
 export SPARE_TARGET = 100
+# The metal-only change taps each histogram bank's valid for two vote conditions and the output buffer's select
+# of bit 63 twice, and there took every spare mux within the tap length. A group stands beside each of those
+# registers as well.
+export SPARE_BESIDE = u_center.g_bank*.u_bank.add_valid* u_axis.u_output.cand_data?63?*
 
 # clock tree and repair at both corners
 export FAST_CORNER = fast_1p32V_m40C

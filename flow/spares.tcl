@@ -91,6 +91,23 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
+# Extra groups beside the registers whose nets a planned change taps, where the grid's groups in reach are
+# all taken by the change's other logic. Names are matched with their escapes removed.
+set beside 0
+foreach pattern $env(SPARE_BESIDE) {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend nodes [nearest_free {*}[centre $inst]]
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "spares: no instance matches $pattern"
+  }
+  incr beside $found
+}
+
 # Moved nodes leave some cells out of reach. Each such cell, the farthest first, gets a group of its own until
 # every cell lies within SPARE_TARGET of a node, which leaves room for the spread of a legalized group.
 set target [expr {double($env(SPARE_TARGET)) * $units}]
@@ -154,8 +171,8 @@ foreach node $nodes {
     }
   }
 }
-puts [format "spares: %d groups, %d on a grid of %d x %d with cells of %.1f x %.1f um (%d moved off macros), %d more for cells out of reach" \
-  [llength $nodes] [expr {$columns * $rows}] $columns $rows [expr {$step_x / $units}] [expr {$step_y / $units}] $moved $extra]
+puts [format "spares: %d groups, %d on a grid of %d x %d with cells of %.1f x %.1f um (%d moved off macros), %d beside tapped registers, %d more for cells out of reach" \
+  [llength $nodes] [expr {$columns * $rows}] $columns $rows [expr {$step_x / $units}] [expr {$step_y / $units}] $moved $beside $extra]
 
 connect_supplies
 detailed_placement
