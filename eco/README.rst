@@ -256,9 +256,14 @@ H6/H7 (``u_center.pair_clamp[3]``, +0.181 ns), whose logic this step did not
 change. The accumulator byte registers have +0.399 to +1.552 ns and the axis
 part +0.664 ns. The worst hold path is a frozen one, to a memory pin in H1.
 
-Two taps of a histogram bank's valid signal (``u_center.g_bank[3]`` and
-``[5]``) reach their spare MUX only round the end of a macro, about 540 and
-570 um along the route. Valid settles early in the cycle and every loop keeps
-its slack, but these taps are longer than the 150 um budget of a tap. They
-were chosen the same way before the plan measured routes, when they counted
-as under 200 um.
+Every tap of the change must be within 150 um along the route, and the plan
+fails on a longer one. In the release 1.2.1 layout two taps of a histogram
+bank's valid signal (``u_center.g_bank[3]`` and ``[5]``) reached their spare
+MUX only round the end of a macro, 574.2 and 540.6 um along the route, and
+three more were 168.7 to 227.5 um. Bank 3 holds valid only above its macro
+and take only below it, so an XOR beside valid now relays it to the vote MUX
+beside take. With a spare group beside each histogram bank's valid register
+and the output buffer's head register, the plan on the rebuilt block taps
+every net within 120.6 um (run spares-2). The rebuilt block's layout has not
+yet closed timing or been signed off, so the other figures above are still
+those of signoff-6.
