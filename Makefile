@@ -330,7 +330,7 @@ $(ECO_FILL_DIR)/floating_slow.spef $(ECO_FILL_DIR)/floating_fast.spef &: $(ECO_F
 	  -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd input_def=$(FINAL_DEF) -rd design=$(DESIGN_NAME) \
 	  -rd output_gds=$(@D)/routed.gds > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	$(run_stream) flow/fill_gds.py -rd input_gds=$(@D)/routed.gds -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) \
-	  -rd solid_layers="$(FILL_SOLID_LAYERS)" -rd solid_keep_out=$(FILL_SOLID_KEEP_OUT) -rd square_keep_out=$(FILL_SQUARE_KEEP_OUT) \
+	  -rd solid_layers="$(FILL_SOLID_LAYERS)" -rd solid_keep_out=$(FILL_SOLID_KEEP_OUT) -rd square_keep_out="$(FILL_SQUARE_KEEP_OUT)" \
 	  -rd threads=$(THREADS) -rd feeds=$(words $(SUPPLY_FEEDS_NORTH)) -rd corridor_width=$(TOPMETAL2_CORRIDOR_WIDTH) \
 	  -rd output_gds=$(@D)/filled.gds > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 	$(run_stream) scripts/fill_shapes.py -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd input_gds=$(@D)/filled.gds \
@@ -406,7 +406,7 @@ $(BUILD)/final/fill_inputs.sha: $(STREAM_GDS) FORCE
 
 $(FINAL_GDS): $(BUILD)/final/fill_inputs.sha
 	$(run_stream) flow/fill_gds.py -rd input_gds=$(STREAM_GDS) -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) -rd solid_layers="$(FILL_SOLID_LAYERS)" \
-	  -rd solid_keep_out=$(FILL_SOLID_KEEP_OUT) -rd square_keep_out=$(FILL_SQUARE_KEEP_OUT) -rd threads=$(THREADS) \
+	  -rd solid_keep_out=$(FILL_SOLID_KEEP_OUT) -rd square_keep_out="$(FILL_SQUARE_KEEP_OUT)" -rd threads=$(THREADS) \
 	  -rd feeds=$(words $(SUPPLY_FEEDS_NORTH)) -rd corridor_width=$(TOPMETAL2_CORRIDOR_WIDTH) -rd output_gds=$@ \
 	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 	@grep -h '^fill' $(@D)/fill.log

@@ -122,7 +122,7 @@ $(PATCHED_BUILD)/final/fill_inputs.sha: $(METAL_ECO_STREAM) FORCE
 
 $(METAL_ECO_GDS): $(PATCHED_BUILD)/final/fill_inputs.sha
 	$(run_stream) flow/fill_gds.py -rd input_gds=$(METAL_ECO_STREAM) -rd design=$(DESIGN_NAME) -rd fill_prefix=$(FILL_PREFIX) -rd solid_layers="$(FILL_SOLID_LAYERS)" \
-	  -rd solid_keep_out=$(FILL_SOLID_KEEP_OUT) -rd square_keep_out=$(FILL_SQUARE_KEEP_OUT) -rd threads=$(THREADS) \
+	  -rd solid_keep_out=$(FILL_SOLID_KEEP_OUT) -rd square_keep_out="$(FILL_SQUARE_KEEP_OUT)" -rd threads=$(THREADS) \
 	  -rd feeds=$(words $(SUPPLY_FEEDS_NORTH)) -rd corridor_width=$(TOPMETAL2_CORRIDOR_WIDTH) -rd output_gds=$@ \
 	  > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 	@grep -h '^fill' $(@D)/fill.log

@@ -63,3 +63,5 @@ export FILL_SOLID_LAYERS = Metal2 Metal3
 # Solid fill 0.43 um from the wires took 0.26 ns of setup slack from release 1.2's slowest path. At 0.8 um its
 # couplings to the wires beside it fall from 31.6 to 8.8 pF, and Metal2 still covers 38.8% of the die.
 export FILL_SOLID_KEEP_OUT = 0.8
+# the squares of Metal4 and Metal5 keep 0.43 um, as released
+export FILL_SQUARE_KEEP_OUT =

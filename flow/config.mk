@@ -64,8 +64,10 @@ export FILL_PREFIX = $(DESIGN_NAME)
 export FILL_SOLID_LAYERS =
 # keep-out of solid fill from drawn shapes, in um
 export FILL_SOLID_KEEP_OUT = 0.43
-# keep-out of square fill from drawn shapes on Metal2 to Metal5, in um
-export FILL_SQUARE_KEEP_OUT = 0.43
+# Square fill keeps 0.43 um from drawn shapes, and wider on the layers named here (layer and um), as far as the
+# kit's density rules leave room. At 0.8 um on Metal2 and Metal3 and at 1.6 um on Metal4, the kit's deck found
+# 800 um windows under the 25% minimum.
+export FILL_SQUARE_KEEP_OUT = Metal2 0.6 Metal3 0.6 Metal4 1.3 Metal5 1.3
 
 # placement
 export PLACE_DENSITY = 0.62

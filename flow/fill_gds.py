@@ -13,8 +13,6 @@ FILLS = {
     "TopMetal1": (126, 3.2, True, [(5.0, 8.0, (0.0, 0.0))]),
     "TopMetal2": (134, 3.2, True, [(5.0, 8.0, (0.0, 0.0))]),
 }
-# the signal layers, whose square fill may keep a wider distance from the wires
-ROUTING_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 DRAWING = 0
 FILL = 22
 NO_FILL = 23
@@ -121,11 +119,16 @@ def on_grid(box):
 
 
 solid = set(solid_layers.split())
+# wider keep-outs of the square fill, as pairs of layer and distance in um
+pairs = square_keep_out.split()
+wider = {layer: float(value) for layer, value in zip(pairs[0::2], pairs[1::2])}
+if len(pairs) % 2 or not set(wider) <= {"Metal2", "Metal3", "Metal4", "Metal5"}:
+    raise RuntimeError(f"square fill keep-out '{square_keep_out}' is not pairs of a layer from Metal2 to Metal5 and a distance")
 for name, (number, keep_out, over_macros, squares) in FILLS.items():
-    if name in ROUTING_LAYERS:
-        if float(square_keep_out) < keep_out:
-            raise RuntimeError(f"square fill keep-out {square_keep_out} um is under the {keep_out} um of layer {name}")
-        keep_out = float(square_keep_out)
+    if name in wider:
+        if wider[name] < keep_out:
+            raise RuntimeError(f"square fill keep-out {wider[name]} um is under the {keep_out} um of layer {name}")
+        keep_out = wider[name]
     target = layout.layer(number, FILL)
     if name in solid:
         if float(solid_keep_out) < keep_out:
