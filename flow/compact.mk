@@ -35,8 +35,11 @@ export PLACEMENT_GUIDES = u_mbist 0 0 400 320
 # spare cells
 # The derivative carries the change in its RTL, so its groups stand on the grid alone.
 export SPARE_BESIDE =
+export SPARE_MASTERS =
 
 # clock tree
+# the released tree's repeater distance
+export CTS_BUF_DISTANCE = 300
 # Left to its own pick, the tree builder kept to buffers here, which by its own estimate add 21% to the
 # latency. The accumulator channels, the sinks farthest from the clock pin, then came 18 ps over the insertion
 # limit and 36 ps over the skew limit at the slow corner. Inverters may stand in the tree, as they do in the

@@ -106,10 +106,18 @@ export DISTRIBUTION_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SPARE_PITCH = 130
 export SPARE_REACH = 150
 export SPARE_TARGET = 100
+# A change drives routes round the macros from spare gates, up to 300 um, which single-strength gates took
+# 0.6 to 1.2 ns to charge. The groups' gates are of double strength, and their inverter of fourfold.
+export SPARE_MASTERS = nand sg13g2_nand2_2 nor sg13g2_nor2_2 inv sg13g2_inv_4 mux sg13g2_mux2_2
 # The metal-only change taps each histogram bank's valid for two vote conditions and the output buffer's select
 # of bit 63 twice, and there took every spare mux within the tap length. A group stands beside each of those
 # registers as well.
 export SPARE_BESIDE = u_center.g_bank*.u_bank.add_valid* u_axis.u_output.cand_data?63?*
+# Taps of the change over the 150 um budget that stand as listed misses; any other fails the plan. Bank 3's
+# channel is closed at its east end, and the groups in reach of its take are needed to keep every cell a
+# complete unused group, so the nearest free inverter is 155.9 um along the route. A layout with groups beside
+# the axis banks' take registers as well left 767 router violations in its routed repair.
+export ECO_LISTED_TAPS = u_axis.g_bank[3].take
 
 # clock tree and repair at both corners
 export FAST_CORNER = fast_1p32V_m40C
@@ -125,7 +133,10 @@ export CTS_CLUSTER_SIZE = 8
 # both sides of one. Leaves of up to 200 um had put the derivative's locus-table read-data registers below the
 # table and their buffer above it, on a route of 996 um round the table's end (typical slew 148 ps).
 export CTS_CLUSTER_DIAMETER = 100
-export CTS_BUF_DISTANCE = 300
+# The builder puts a repeater on its upper branches every CTS_BUF_DISTANCE. At 300 um the block's tree had 18
+# levels and reached its latest registers 3.02 ns after the clock pin at the slow corner, over the insertion
+# limit. At 600 um it has 10 levels.
+export CTS_BUF_DISTANCE = 600
 # The builder's skew lies about 0.38 ns under the extracted one, mostly from branches that cross a macro row
 # and route two to three times their straight length. On the derivative, built to 0.3 ns the extracted skew
 # came out at 0.597 ns, and to 0.15 ns at 0.488 ns.

@@ -23,6 +23,13 @@ set group {
   flop sg13g2_sdfrbpq_1 {D storage SCD storage SCE storage RESET_B reset}
   mux sg13g2_mux2_1 {A0 storage A1 storage S storage}
 }
+foreach {kind master} $env(SPARE_MASTERS) {
+  set index [lsearch -exact $group $kind]
+  if {$index < 0 || $index % 3 != 0} {
+    error "SPARE_MASTERS: no kind $kind in a spare group"
+  }
+  lset group [expr {$index + 1}] $master
+}
 # One tie cell drives at most seven inputs, under the library's fanout limit of 8.
 set ties {gates low storage low reset high}
 

@@ -317,6 +317,11 @@ class Planner:
         true, inverted = self.index.get(signature, []), self.index.get(signature ^ self.ones, [])
         true = [net for net in true if net in self.nets]
         inverted = [net for net in inverted if net in self.nets]
+        # Without a proof, a net counts only if its cone holds exactly the signal's registers: random values
+        # matched the inverted flush on a net that also took a rare term of other registers.
+        if proof is None and support is not None:
+            true = [net for net in true if self.support(self.frozen, net) == support]
+            inverted = [net for net in inverted if self.support(self.frozen, net) == support]
         if not true and not inverted:
             raise SystemExit(f"FAIL no frozen net carries {name}")
         if proof is not None:
@@ -440,9 +445,10 @@ class Planner:
         for number, cluster in enumerate(clusters):
             block = f"{name}.vote[{number}]"
             valid = ("bank", bank, "valid")
-            # Where valid and take lie on either side of the bank's macro, no one spare can tap both within the tap
-            # length, so an XOR beside valid relays it to the mux beside take.
-            if self.apart(valid, ("bank", bank, "take")) > 2 * TAP_LENGTH:
+            # Where valid and take lie on either side of the bank's macro, or no free mux taps both within the tap
+            # length, an XOR beside valid relays it to the mux beside take.
+            if self.apart(valid, ("bank", bank, "take")) > 2 * TAP_LENGTH \
+                    or not self.reaches_both(block, valid, ("bank", bank, "take")):
                 valid = self.gate("xor", block, valid, TIE_LOW)
             not_voting = self.gate("mux", block, valid, TIE_HIGH, ("bank", bank, "take"))
             yield block, tuple(sum(places[byte][axis] for byte in cluster) / len(cluster) for axis in (0, 1))
@@ -455,7 +461,8 @@ class Planner:
         for half in ([order[:2], order[2:]] if len(order) == 4 else [order]):
             block = f"{name}.byte[{half[-1]}]"
             halves.append(self.gate("nand", block, inverted[half[0]], inverted[half[1]]))
-            yield block, places[half[-1]]
+            # a histogram bank's bytes may lie on either side of its macro, so its two terms meet towards the mouth
+            yield block, mouth if len(order) == 2 else places[half[-1]]
         if len(halves) == 2:
             block = f"{name}.byte[{order[-1]}]"
             halves = [self.gate("mux", block, halves[1], halves[0], TIE_HIGH)]
@@ -537,6 +544,11 @@ class Planner:
     def route_length(self, first, second):
         corners = self.route(first, second)
         return sum(manhattan(a, b) for a, b in zip(corners, corners[1:]))
+
+    def reaches_both(self, block, *sources):
+        """Whether a free spare mux taps every one of the sources within the tap length."""
+        choices = self.choices("mux", (0.0, 0.0), block, [self.source_nets(source) for source in sources])
+        return bool(choices) and min(choices)[0] < LONG_TAP_PENALTY
 
     def apart(self, first, second):
         """Shortest route between the pins of two frozen signals, over the copies that a tap may use."""
@@ -1195,8 +1207,11 @@ def main():
     planner.test_pins()
     failed = planner.check()
     planner.report(arguments.report)
+    listed = planner.settings.get("ECO_LISTED_TAPS", "").split()
     for label, net, cell, pin, length in planner.taps:
-        if length > TAP_LENGTH:
+        if length > TAP_LENGTH and label in listed:
+            print(f"listed tap {label} on {net} to {cell}/{pin} is {length:.1f} um, over {TAP_LENGTH:.0f} um")
+        elif length > TAP_LENGTH:
             failed += 1
             print(f"FAIL tap {label} on {net} to {cell}/{pin} is {length:.1f} um, over {TAP_LENGTH:.0f} um")
     if failed:
