@@ -12,7 +12,9 @@ whose plan was reviewed at 70% starting utilization before it was laid out and
 then changed to 65%. H1 to H5 concern the hand-off of release 1.2, whose
 layout picture, congestion map, worst paths, settings, run records and views
 were reviewed after its sign-off, and H6 the derivation of the static drop
-after release 1.2.1. The table lists each finding with its failing case, its
+after release 1.2.1. J1 to J6 concern the block of release 1.2.1, whose
+traces, fill method and figures were reviewed after its release, and the
+block's new layout of release 1.3. The table lists each finding with its failing case, its
 severity, the fix or the reason for none, and the run that covers it.
 
 .. list-table::
@@ -361,10 +363,9 @@ severity, the fix or the reason for none, and the run that covers it.
        check-fill-timing``, ``make eco-fill-timing``). The derivative's solid
        fill keeps 0.8 um
        from the wires, and the derivative keeps +0.268 ns of setup with its
-       fill. The changed block, kept as released, misses setup by 0.292 ns
-       with its fill on the paths from ``u_axis.event_ready`` to
-       ``u_axis.record``; this is open, and the integration notes say what
-       the hand-off SPEF leaves out.
+       fill. Release 1.2.1 kept the changed block as released, with its miss
+       of 0.292 ns open, and release 1.3 closes it (J1). The integration
+       notes say what the hand-off SPEF leaves out.
      - run fill-1 (``make fill-timing``)
    * - H5
      - Sign-off gives one power figure, and the power recovery of the next
@@ -387,6 +388,68 @@ severity, the fix or the reason for none, and the run that covers it.
        technology lacks. The specification derives the drop from the kit's
        values, 15.3 mV (1.28%) on VDD, and names the layers that move it.
      - run drop-1
+   * - J1
+     - With its metal fill extracted as floating metal, release 1.2.1's
+       changed block missed setup at the slow corner by 0.292 ns (-0.306 ns
+       grounded) from ``u_axis.event_ready`` to ``u_axis.record[285]``, a
+       chain of 17 minimum cells, and the 1,000 worst endpoints lost 0.18 ns
+       on average. Sign-off passed, since its extraction sees no fill.
+     - serious
+     - The block is laid out again. The routed repair reads parasitics of a
+       copy of the routed design that carries its fill as floating metal,
+       square fill keeps 0.6 um (Metal2, Metal3) and 1.3 um (Metal4, Metal5)
+       from the wires, and ``make signoff`` holds every layout's setup and
+       hold with floating fill to zero in all three modes. The changed block
+       keeps +0.477 ns with its fill.
+     - runs trace-1, fill-2 and signoff-10, the faults
+       ``fill_hold_negative`` and ``fill_setup_negative``
+   * - J2
+     - The block's routed repair had been made on an extraction without the
+       kit's cut resistance, kept only so that the released databases
+       rebuilt (``ROUTED_EXTRACTION_CUTS = estimate``).
+     - serious
+     - Every extraction takes the kit's layer and cut resistance, and the
+       setting is gone.
+     - runs fill-2 and signoff-10
+   * - J3
+     - The block's skew by the project's check was 0.576 ns at the slow
+       corner, 24 ps under the limit, with insertion from 2.099 to 2.675 ns.
+       Built with the derivative's settings alone, the tree had 18 levels and
+       reached its latest registers at 3.017 ns.
+     - serious
+     - Leaves of 100 um at most, Metal4 and Metal5 wire values, a 0.15 ns
+       target and a repeater every 600 um on the upper branches. The tree
+       has 10 levels, skew 0.361 ns and insertion 1.570 to 1.931 ns on the
+       changed layout.
+     - runs clock-3 (``make clock-trace``) and signoff-10
+   * - J4
+     - Two taps of the change, histogram banks 3 and 5, were over the 150 um
+       budget (574.2 and 540.6 um), and three more were found (168.7 to
+       227.5 um).
+     - minor
+     - The plan measures each tap to the copy it connects and fails on a
+       tap over budget, valid is relayed where no mux reaches valid and take,
+       and spare groups stand beside the tapped registers. One tap, the take
+       of accumulator bank 3 in its closed channel, stays at 155.9 um and is
+       listed (``ECO_LISTED_TAPS``).
+     - run spares-2
+   * - J5
+     - On three of the new layouts the plan's register proof of
+       ``u_center.u_peak_finder.clamp_seen`` failed: the inverted flush had
+       been found on a net that matched it on random values but also took a
+       rare term of other registers.
+     - serious
+     - A net found without a proof counts only if its cone holds exactly
+       the signal's registers.
+     - the plan's register proofs (run spares-2)
+   * - J6
+     - On a trial layout the functional constraints read 0.003 ns of hold at
+       the fast corner on a scan-in path that the repair, timing the flow's
+       constraints with scan_en free, saw at 0.047 ns.
+     - serious
+     - The routed repair keeps a hold margin of 0.1 ns
+       (``ECO_HOLD_MARGIN``); the derivative keeps its released 0.03 ns.
+     - run signoff-10 (hold in every mode and corner)
 
 The review also recomputed the following and found them sound: the macro
 area of 1.037 mm2 and the die for 53% utilization, the north and south macro

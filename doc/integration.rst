@@ -70,18 +70,17 @@ Clock
 The insertion delay from the ``clk`` pin to every clock pin of a register or
 a macro is at most 3.0 ns, and the skew among them at most 0.6 ns, at every
 corner. Both engines and the concentrator are built to these figures, so that
-the top balances them without delay cells. In run signoff-9 the insertion
-delay of the hand-off database is 2.099 to 2.675 ns at the slow corner (skew
-0.576 ns), 1.306 to 1.700 ns at the typical (0.394 ns) and 0.872 to 1.155 ns
-at the fast corner (0.283 ns), over every register and macro clock pin, on
-the extracted wires with the kit's cut resistance and with the 5% derate on
-every arrival, in each of the func, capture and shift modes. These are the
-figures that the chip can rely on. The largest typical slew at a register is
-119.2 ps by the project's check and 119.4 ps by sign-off's. Sign-off's own
-skew figure, over the register clock pins alone, is 0.459 ns in the same run,
-since the SRAM clock pins set the early end of the spread. The figures of
-releases 1.0 to 1.2 (skew 0.543 ns) came from an extraction that left out the
-cuts' resistance; the layout is the same.
+the top balances them without delay cells. From release 1.3 the block's
+tree is built anew. In run signoff-10 the insertion delay of the hand-off
+database is 1.570 to 1.931 ns at the slow corner (skew 0.361 ns), 0.990 to
+1.252 ns at the typical (0.262 ns) and 0.664 to 0.880 ns at the fast corner
+(0.216 ns), over every register and macro clock pin, on the extracted wires
+with the kit's cut resistance and with the 5% derate on every arrival, in
+each of the func, capture and shift modes. These are the figures that the
+chip can rely on, and they lie about 0.6 ns earlier at the slow corner than
+release 1.2.1's (2.099 to 2.675 ns), so the chip's tree must take them from
+the release 1.3 models. The largest typical slew at a register is 62.3 ps by
+the project's check.
 
 Reset
 -----
@@ -225,12 +224,14 @@ while its other neighbours are quiet, and once more as one grounded net,
 which bounds the effect from above. With the floating fill, the slack of
 setup at the slow corner and of hold at the slow and fast corners must not be
 negative in any of the func, capture and shift modes. The hand-off layout
-fails this check. The fill adds about 10% of wire capacitance and takes the
-slow-corner setup slack of the paths from ``u_axis.event_ready`` to
-``u_axis.record`` from +0.164 to -0.292 ns (-0.306 ns grounded) in the
-project's extraction (run fill-1, functional mode), while hold changes by
-0.04 ns at most. The chip should time the block with fill-aware parasitics or
-leave that margin until a later release repairs those paths.
+passes this check. The block's routed repair was made on such parasitics,
+and its square fill keeps 0.6 um (Metal2, Metal3) and 1.3 um (Metal4,
+Metal5) from the wires. In run signoff-10 the fill adds 34 pF (7%) of wire
+capacitance and leaves the changed block +0.477 ns of setup at the slow
+corner (+0.563 ns without fill) and +0.099 ns of hold at the fast corner in
+the project's extraction, functional mode (run fill-2). The chip should still
+leave that difference when it times the block on the SPEF, which has no
+fill.
 
 The SDC files are the committed constraints of the func, capture and shift
 modes. They are copied rather than written from a timing session, because
@@ -261,16 +262,17 @@ clock-to-output.
 ==============================  =================  =================  ====================
 Model                           Cells              SRAMs              Clock tree path (ns)
 ==============================  =================  =================  ====================
-``ring_hough_slow_1p08V_125C``  slow_1p08V_125C    slow_1p08V_125C    1.89 to 2.41
-``ring_hough_typ_1p20V_25C``    typ_1p20V_25C      typ_1p20V_25C      1.16 to 1.49
-``ring_hough_fast_1p32V_m40C``  fast_1p32V_m40C    fast_1p32V_m55C    0.76 to 0.98
+``ring_hough_slow_1p08V_125C``  slow_1p08V_125C    slow_1p08V_125C    1.41 to 1.76
+``ring_hough_typ_1p20V_25C``    typ_1p20V_25C      typ_1p20V_25C      0.90 to 1.15
+``ring_hough_fast_1p32V_m40C``  fast_1p32V_m40C    fast_1p32V_m55C    0.61 to 0.82
 ==============================  =================  =================  ====================
 
 The kit has no SRAM view at -40 C, so the fast model takes the SRAMs' view at
 -55 C. The clock tree path runs from ``clk`` to every register and macro clock
 pin at zero input slew, on the extracted wires without the derate, and the
-figures above are those of the models that run signoff-6 rebuilt from the
-changed database and compared with the committed ones. They are smaller than those of section
+figures above are those of the models of release 1.3 (commit f33c67c),
+which run signoff-10 rebuilt from the changed database and compared with the
+committed ones. They are smaller than those of section
 Clock, which include the derate and the clock port's driver.
 
 A model holds the setup and hold of every input against the rising edge of

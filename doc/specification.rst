@@ -659,12 +659,16 @@ filling them with unrelated logic.
 Spare-cell groups are placed so that every standard cell has one within
 150 um, before and after a change built from them. A group holds a NAND, a
 NOR, an inverter, an XOR, a scan flip-flop and a mux, with their inputs tied
-off, about 120 um2. A change takes whole groups near the logic it changes, so
+off, about 140 um2. The gates are of double strength and the inverter of
+fourfold, since a change drives routes of up to 300 um round the macros from
+them. A change takes whole groups near the logic it changes, so
 the groups sit on a grid of at most 130 um pitch: a point is then at most
 130 / sqrt(2) = 92 um from a node, and a cell beside a used group is at most
 about one pitch, 130 um, from the next one. A node that falls on a macro moves
 to the nearest free row site, often the channel of its pair. About 17 x 13 =
-221 groups take about 0.03 mm2.
+221 groups take about 0.03 mm2. Nine more stand beside the registers whose
+nets the metal-only change taps (the histogram banks' valid and the output
+head's bit 63), so that its taps stay within 150 um.
 
 Decap fills at least half of the empty row sites outside the SRAM channels and
 is placed before detailed routing. The core outside the macros is about
@@ -766,7 +770,7 @@ are bounded to half a period, and hold is not checked on them.
 The clock insertion delay is at most 3.0 ns and the skew at most 0.6 ns. Both
 engines and the concentrator are built to these figures, so that the top
 balances them without delay cells. The tree drives 7,978 flip-flops, six
-clock gates, the 221 spare flip-flops and 54 macro clock pins, from the middle
+clock gates, the 230 spare flip-flops and 54 macro clock pins, from the middle
 of the north edge across a core of 2.1 x 1.6 mm, from a ``sg13g2_buf_16``
 root.
 
@@ -777,18 +781,22 @@ legaliser puts on either side of the locus table is routed round the table's
 end, several times its span. The tree's nets are therefore routed on Metal4
 and Metal5, whose resistance is about a quarter of Metal2's, and after the
 first global route every tree buffer is sized up until its output slew on the
-global routes is at most 0.14 ns at the slow corner (run clock-1).
+global routes is at most 0.14 ns at the slow corner (run clock-1). A leaf
+spans 100 um at most, less than a macro's height, so that no leaf drives
+registers on both sides of a macro, the builder estimates the tree's wires
+with the values of Metal4 and Metal5, and its upper branches take a repeater
+every 600 um, which gives a tree of 10 levels (run clock-3).
 
 =========  ==================  ==========
 Corner     Insertion (ns)      Skew (ns)
 =========  ==================  ==========
-slow       2.015 to 2.531      0.516
-typical    1.242 to 1.568      0.326
-fast       0.816 to 1.030      0.214
+slow       1.570 to 1.931      0.361
+typical    0.990 to 1.252      0.262
+fast       0.664 to 0.880      0.216
 =========  ==================  ==========
 
-These figures come from the project's clock check of run signoff-5, over
-every register and macro clock pin of the final database, on its extracted
+These figures come from the project's clock check of run signoff-10, over
+every register and macro clock pin of the changed database, on its extracted
 wires, with the 5% derate on every arrival, and are the same in the three
 modes. Sign-off's own skew over the register clock pins alone is 0.406 ns in
 the same run, and its clock slew at the typical corner 109.8 ps. Sign-off's

@@ -103,8 +103,8 @@ Cells
 
 The change adds 17 flip-flops. The two flip-flops of bit 63 in the output
 buffer exist in the frozen netlist, holding 0, and only their inputs change.
-The layout builds the logic from 123 spare gates and 17 spare flip-flops in 61
-of the 221 spare groups. The carries of the vote banks exist in the frozen
+The layout builds the logic from 125 spare gates and 17 spare flip-flops in 62
+of the 230 spare groups. The carries of the vote banks exist in the frozen
 netlist only inverted. Each carry is tapped in the group nearest that byte's
 adder, and the bank's vote condition (valid and not a take) is formed once for
 bytes that lie close together.
@@ -128,7 +128,7 @@ length round the macros that lie across it.
 ================================  =====  ======================================
 Function                          Flops  Spare cells
 ================================  =====  ======================================
-histogram clamps (8 banks)        0      16 NOR, 16 INV, 8 NAND, 12 MUX
+histogram clamps (8 banks)        0      16 NOR, 16 INV, 8 NAND, 12 MUX, 1 XOR
 histogram pair ORs at the mouths  4      4 MUX
 accumulator vote conditions       0      8 INV, 8 NAND
 accumulator byte terms (16)       0      3 NOR, 13 MUX
@@ -139,7 +139,7 @@ record bit                        1      1 MUX
 axis part and its OR of 8 inputs  1      5 NOR, 3 NAND, 1 INV, 1 MUX
 OR at the hand-off and hold       1      1 NAND, 1 INV, 1 MUX
 bit 63 of the output buffer       0      3 MUX
-relays in the axis part's OR      0      2 XOR
+relays on long new nets           0      3 XOR
 total                             17     28 NOR, 26 INV, 29 NAND, 38 MUX, 2 XOR
 ================================  =====  ======================================
 
@@ -200,10 +200,11 @@ which the front-end comparison must catch.
 Status
 ------
 
-The figures below come from the layout of the change in run signoff-6, on the
-frozen database with spare groups at a 130 um pitch. Sign-off of the changed
-design passed in the same run, with setup +0.211 ns and hold +0.054 ns by its
-own extraction.
+The figures below come from the layout of the change of release 1.3 in run
+signoff-10, on the frozen database laid out again with its repair on
+parasitics that include the metal fill, spare groups of double-strength gates
+at a 130 um pitch and nine groups beside the tapped registers. The project's
+checks and sign-off of the changed design ran in the same run.
 
 =======================================  =====================================
 Check                                    Result
@@ -211,34 +212,35 @@ Check                                    Result
 router and antenna violations            0 and 0
 cells added, moved or removed            0, 0, 0
 front-end layers against the frozen GDS  7 layers, 0 shapes differ
-complete unused group within 150 um      every cell, the farthest at 149.8 um
-unused cell of each kind within 150 um   every cell and kind, at most 146.2 um
-carry taps (32)                          28 within 50 um, the longest 84.6 um
+complete unused group within 150 um      every cell, the farthest at 146.1 um
+unused cell of each kind within 150 um   every cell and kind, at most 139.9 um
+taps (81)                                80 within 150 um, one listed at 155.9 um
 equivalence with the patched netlist     equal (solver, checker and sign-off)
-scan chains and shift simulation         999 or 1000 flip-flops, passes
-setup at the slow corner                 +0.181 ns (frozen +0.302 ns)
-hold at the fast corner                  +0.071 ns (frozen +0.068 ns)
+scan chains and shift simulation         passes
+setup at the slow corner                 +0.563 ns (frozen +0.601 ns)
+setup at the slow corner with fill       +0.477 ns (frozen +0.550 ns)
+hold at the fast corner                  +0.095 ns (frozen +0.124 ns)
 slew, capacitance and fanout violations  0, 0, 0
 =======================================  =====================================
 
 Every read-increment-write loop keeps positive setup slack at the slow corner
-on extracted routes. The loops lose 0.028 to 0.260 ns to the taps.
+on extracted routes. The loops lose 0.015 to 0.218 ns to the taps.
 
 ======================  ===========  ============
 Loop                    Frozen (ns)  Changed (ns)
 ======================  ===========  ============
-``u_axis.g_bank[0]``    1.488        1.460
-``u_axis.g_bank[1]``    0.607        0.531
-``u_axis.g_bank[2]``    1.567        1.448
-``u_axis.g_bank[3]``    1.599        1.380
-``u_center.g_bank[0]``  2.150        1.892
-``u_center.g_bank[1]``  1.393        1.313
-``u_center.g_bank[2]``  1.757        1.715
-``u_center.g_bank[3]``  1.566        1.494
-``u_center.g_bank[4]``  1.535        1.458
-``u_center.g_bank[5]``  1.411        1.300
-``u_center.g_bank[6]``  1.764        1.504
-``u_center.g_bank[7]``  1.649        1.419
+``u_axis.g_bank[0]``    2.107        2.082
+``u_axis.g_bank[1]``    1.677        1.636
+``u_axis.g_bank[2]``    1.042        0.924
+``u_axis.g_bank[3]``    1.689        1.674
+``u_center.g_bank[0]``  1.841        1.623
+``u_center.g_bank[1]``  1.590        1.455
+``u_center.g_bank[2]``  1.723        1.660
+``u_center.g_bank[3]``  1.182        1.082
+``u_center.g_bank[4]``  1.520        1.474
+``u_center.g_bank[5]``  1.616        1.466
+``u_center.g_bank[6]``  1.373        1.289
+``u_center.g_bank[7]``  1.410        1.289
 ======================  ===========  ============
 
 The first layout of the change had one register for each accumulator pair at
@@ -251,19 +253,22 @@ macros' ends (up to 190 fF, slews up to 2.4 ns). The plan now measures routes
 round the macros, places each byte register half way along its route, drives
 those routes from MUXes and puts relays on the long nets of the OR.
 
-The worst setup path of the changed layout ends at the histogram register of
-H6/H7 (``u_center.pair_clamp[3]``, +0.181 ns), whose logic this step did not
-change. The accumulator byte registers have +0.399 to +1.552 ns and the axis
-part +0.664 ns. The worst hold path is a frozen one, to a memory pin in H1.
+In release 1.0 the worst setup path of the changed layout ended at the
+histogram register of H6/H7 (``u_center.pair_clamp[3]``, +0.181 ns). On the
+layouts of release 1.3's trials the same registers missed by 0.20 to 0.45 ns
+where a single-strength NAND drove 91 to 121 fF round a macro, so the groups
+now hold double-strength gates and a fourfold inverter, and a histogram
+bank's two byte terms meet towards the channel mouth (run spares-2).
 
 Every tap of the change must be within 150 um along the route, and the plan
-fails on a longer one. In the release 1.2.1 layout two taps of a histogram
-bank's valid signal (``u_center.g_bank[3]`` and ``[5]``) reached their spare
-MUX only round the end of a macro, 574.2 and 540.6 um along the route, and
-three more were 168.7 to 227.5 um. Bank 3 holds valid only above its macro
-and take only below it, so an XOR beside valid now relays it to the vote MUX
-beside take. With a spare group beside each histogram bank's valid register
-and the output buffer's head register, the plan on the rebuilt block taps
-every net within 120.6 um (run spares-2). The rebuilt block's layout has not
-yet closed timing or been signed off, so the other figures above are still
-those of signoff-6.
+fails on a longer one unless it is listed (``ECO_LISTED_TAPS``). In the
+release 1.2.1 layout two taps of a histogram bank's valid signal
+(``u_center.g_bank[3]`` and ``[5]``) reached their spare MUX only round the
+end of a macro, 574.2 and 540.6 um along the route, and three more were 168.7
+to 227.5 um. An XOR beside valid now relays it to the vote MUX beside take
+wherever no free MUX reaches both, and a spare group stands beside each
+histogram bank's valid register and the output buffer's head register. One
+tap stays over the budget and is listed: the take of accumulator bank 3
+(``u_axis.g_bank[3]``) reaches its inverter 155.9 um along the route, because
+that bank's channel is closed at its east end and the groups within reach
+there are needed to keep every cell a complete unused group (run spares-2).
