@@ -715,7 +715,10 @@ most with the Metal1 rails, the Metal5 stripes, the two-cut via stacks from
 each rail to the stripes and the TopVia1 cuts, and by 0.1 mV at most with
 Metal2 to Metal4. Releases up to 1.2 read 1.39% on VDD, because the
 platform's estimate settings had given Metal1 ten times the kit's sheet
-resistance and every cut a tenth of the kit's resistance.
+resistance and every cut a tenth of the kit's resistance. On the block laid
+out again for release 1.3 (run signoff-10), on the same power grid, the
+changed block draws 67.91 mW, sign-off's drop is 0.70%, and the project's
+analysis gives 1.28% on VDD at 1.25 times that power.
 
 Timing budgets
 ==============
@@ -798,10 +801,10 @@ fast       0.664 to 0.880      0.216
 These figures come from the project's clock check of run signoff-10, over
 every register and macro clock pin of the changed database, on its extracted
 wires, with the 5% derate on every arrival, and are the same in the three
-modes. Sign-off's own skew over the register clock pins alone is 0.406 ns in
-the same run, and its clock slew at the typical corner 109.8 ps. Sign-off's
-setup slack is +0.294 ns at the slow corner and its hold slack +0.048 ns at
-the fast corner.
+modes. On the frozen database of the same run sign-off's own skew over the
+register clock pins alone is 0.330 ns, its clock slew at the typical corner
+59.7 ps, its setup slack +0.595 ns at the slow corner and its hold slack
++0.123 ns at the fast corner.
 
 The worst path of each class in functional mode, from ``make margins`` in the
 same run:
@@ -809,20 +812,20 @@ same run:
 ==================================  ==============  ==============
 Class                               Setup, slow     Hold, fast
 ==================================  ==============  ==============
-read-increment-write loops          +0.355 ns       +0.177 ns
-SRAM read data                      +0.385 ns       +1.577 ns
-input ports                         +0.872 ns       +0.088 ns
-output ports                        +2.011 ns       +0.130 ns
-reset and test pins                 +1.860 ns       +0.088 ns
-scan data (shift mode, 40 ns)       +28.110 ns      +0.088 ns
-all paths                           +0.302 ns       +0.088 ns
+read-increment-write loops          +0.919 ns       +0.204 ns
+SRAM read data                      +0.601 ns       +1.649 ns
+input ports                         +0.805 ns       +0.124 ns
+output ports                        +1.934 ns       +0.131 ns
+reset and test pins                 +1.977 ns       +0.124 ns
+scan data (shift mode, 40 ns)       +28.227 ns      +0.124 ns
+all paths                           +0.601 ns       +0.124 ns
 ==================================  ==============  ==============
 
 The loops are measured at the write data and byte mask pins of the vote banks
 and at the forwarding registers. These slacks come from the flow's own
 extraction with sign-off's corner scaling, so they differ from sign-off's by a
-few tens of ps. The worst path of all runs from an accumulator bank's
-forwarding register to the argmax.
+few tens of ps. The worst path of all is the read of accumulator bank 3's
+SRAM into its read register.
 
 Sizes and margins
 =================

@@ -1,5 +1,5 @@
 clock-3: the block's clock tree laid out again
-=============================================
+==============================================
 
 Release 1.2.1's block carried the tree of release 1.0. By the project's clock
 check with the kit's cuts its skew was 0.576 ns at the slow corner (24 ps
@@ -17,20 +17,20 @@ Attempts
 =====  ==========================================  ======  =================  =================  ======  ==========
 Try    Settings                                    Levels  Builder (ns)       Extracted (ns)     Skew    Slew, typ
 =====  ==========================================  ======  =================  =================  ======  ==========
-A      leaves of 100 um, Metal4/Metal5 wire         --      --                 2.028 to 2.447     0.418   65.3 ps
+A      leaves of 100 um, Metal4/Metal5 wire        --      --                 2.028 to 2.447     0.418   65.3 ps
        values, target 0.15 ns (commit 1ecd67d)
-B      A with the spare groups beside the change's  18      2.346 to 2.480     2.545 to 3.017     0.472   59.7 ps
+B      A with spare groups beside the tapped       18      2.346 to 2.480     2.545 to 3.017     0.472   59.7 ps
        registers (commit 8996eb0)
-C      B with inverters in the tree                 20      2.102 to 2.234     2.231 to 2.731     0.500   72.3 ps
-D      B with a target of 0.2 ns                    21      1.800 to 1.974     not routed         --      --
-E      B with a repeater every 600 um               10      1.365 to 1.497     1.471 to 1.865     0.394   64.4 ps
-F      E with spare groups of stronger gates        10      1.454 to 1.594     1.553 to 1.907     0.353   62.3 ps
+C      B with inverters in the tree                20      2.102 to 2.234     2.231 to 2.731     0.500   72.3 ps
+D      B with a target of 0.2 ns                   21      1.800 to 1.974     not routed         --      --
+E      B with a repeater every 600 um              10      1.365 to 1.497     1.471 to 1.865     0.394   64.4 ps
+F      E with spare groups of stronger gates       10      1.454 to 1.594     1.553 to 1.907     0.353   62.3 ps
        (commit e40ed5f)
 =====  ==========================================  ======  =================  =================  ======  ==========
 
 A met every clock target but was not kept, since its spare groups, those of
-the release, left taps of the change over the 150 um budget (run spares-2). With the groups
-beside the change's registers (B) the builder gave the same tree a depth of
+the release, left taps of the change over the 150 um budget (run spares-2).
+With the groups beside the tapped registers (B) the builder gave the same tree a depth of
 18 and the latest registers came 17 ps over the 3.0 ns insertion limit. C
 kept within the limit, but its macros' clocks came 0.43 ns after their read
 registers' in bank 3 of the axis stage, and the routed repair reached only

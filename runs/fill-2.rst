@@ -37,6 +37,7 @@ Keep-out (um)                 Metal2  Metal3  Metal4  Metal5  Deck
 1.0 on all                    34.7%   36.1%   41.4%   40.9%   M2.j, M2Fil.h (2), M3Fil.h (2)
 1.3 on all                    33.4%   34.9%   39.2%   38.3%   M2.j, M3.j, M2Fil.h (3), M3Fil.h (2)
 0.6 / 0.6 / 1.6 / 1.6         37.6%   38.7%   37.1%   36.6%   M4Fil.h
+0.6 / 0.6 / 1.3 / 1.3, kept   37.6%   38.7%   39.1%   38.7%   clean (release 1.3's changed GDS)
 ============================  ======  ======  ======  ======  =====================================
 
 The windows that fail lie where the macros, which take no fill on Metal1 to

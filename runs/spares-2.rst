@@ -1,5 +1,5 @@
 spares-2: every tap of the metal-only change within 150 um
-=========================================================
+==========================================================
 
 The plan of the metal-only change on the release 1.2.1 database (0be2bd9,
 rebuilt here) had five taps over the 150 um budget of a tap, not two. Three

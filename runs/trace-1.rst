@@ -37,6 +37,8 @@ repaired on extracted routes, again without fill, and found the path at
 What each stage loses
 ---------------------
 
+The whole trace is ``trace-1/path_trace_release_1.2.1.txt``.
+
 =================================  ==================  ========  ========  ===========  ==========
 Stage (output pin)                 Cell                Hop (um)  Load fF   Delay (ns)   With fill
 =================================  ==================  ========  ========  ===========  ==========
