@@ -44,6 +44,13 @@ signoff-9 (compact)  711ba1b  sign-off, PASS         +0.447  0       +0.061  0  
 release-4            711ba1b  release, three PASS    +0.211  0       +0.054  0         0      906,913
 power-1              711ba1b  power breakdown        --      --      --      --        --     --
 drop-1               e832ee4  static drop by layer   --      --      --      --        --     --
+spares-2             e5d2534  change's taps          --      --      --      --        --     --
+trace-1              0be2bd9  fill's worst path      -0.292  --      --      --        --     --
+clock-3              e40ed5f  block's tree, 6 tries  +0.563  0       +0.095  0         --     --
+fill-2               f33c67c  fill in the timing     +0.477  0       +0.099  --        --     --
+signoff-10           f33c67c  sign-off, three PASS   +0.579  0       +0.100  0         0      936,464
+signoff-10 compact   f33c67c  sign-off, PASS         +0.447  0       +0.061  0         0      917,870
+release-5            f33c67c  release, three PASS    +0.579  0       +0.100  0         0      936,464
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -84,3 +91,9 @@ record); signoff-9 and release-4 are release 1.2.1, and power-1 the power by
 group and unit on that build. drop-1 gives the project's static drop of
 release 1.2.1's layouts with the kit's and the estimate settings' layer
 resistance, one layer at a time.
+
+spares-2 brings every tap of the change within budget but one, trace-1
+traces the fill's worst path of release 1.2.1, and clock-3 lays the block
+out again with six trees (its slacks the project's, for the changed layout
+of the tree kept). fill-2 gives the project's fill timing of the new layout,
+with the fill floating. signoff-10 and release-5 are release 1.3.

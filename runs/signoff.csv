@@ -5,40 +5,40 @@ ring_hough,bench_event_period_cycles,3611.55
 ring_hough,bench_vote_lanes,4
 ring_hough,bench_window_end_ns,297345
 ring_hough,bench_window_start_ns,88432.5
-ring_hough,cell_area_um2,906913
+ring_hough,cell_area_um2,936464
 ring_hough,center_stage_load,1
 ring_hough,core_area_um2,3.43909e+06
 ring_hough,die_area_um2,3.49628e+06
 ring_hough,excepted_endpoints,31924
 ring_hough,exceptions,12
-ring_hough,hold_slack_ns,0.048463
+ring_hough,hold_slack_ns,0.122769
 ring_hough,max_delays_ns,23.75
 ring_hough,period_ns,7.5
-ring_hough,power_mw,67.7818
-ring_hough,setup_slack_ns,0.293983
+ring_hough,power_mw,67.834
+ring_hough,setup_slack_ns,0.595013
 ring_hough,synth_cells,38584
 ring_hough,timed_endpoints,76636
-ring_hough,wire_length_um,2.88293e+06
+ring_hough,wire_length_um,2.85007e+06
 ring_hough-eco,bench_axis_cycles,2185.55
 ring_hough-eco,bench_center_cycles_per_hit,16
 ring_hough-eco,bench_event_period_cycles,3611.55
 ring_hough-eco,bench_vote_lanes,4
 ring_hough-eco,bench_window_end_ns,297345
 ring_hough-eco,bench_window_start_ns,88432.5
-ring_hough-eco,cell_area_um2,906913
+ring_hough-eco,cell_area_um2,936464
 ring_hough-eco,center_stage_load,1
 ring_hough-eco,core_area_um2,3.43909e+06
 ring_hough-eco,die_area_um2,3.49628e+06
 ring_hough-eco,excepted_endpoints,31992
 ring_hough-eco,exceptions,12
-ring_hough-eco,hold_slack_ns,0.05371
+ring_hough-eco,hold_slack_ns,0.100034
 ring_hough-eco,max_delays_ns,23.75
 ring_hough-eco,period_ns,7.5
-ring_hough-eco,power_mw,67.8854
-ring_hough-eco,setup_slack_ns,0.211369
+ring_hough-eco,power_mw,67.914
+ring_hough-eco,setup_slack_ns,0.579244
 ring_hough-eco,synth_cells,38605
 ring_hough-eco,timed_endpoints,76789
-ring_hough-eco,wire_length_um,2.91547e+06
+ring_hough-eco,wire_length_um,2.8807e+06
 ring_hough_compact,bench_axis_cycles,2185.55
 ring_hough_compact,bench_center_cycles_per_hit,16
 ring_hough_compact,bench_event_period_cycles,3611.55
