@@ -72,6 +72,16 @@ if args.drop_unused_spare_flops:
 (folder / "inputs" / "netlist.v").write_text(header + ");" + body)
 
 constants = dict(item.split("=") for item in args.constants.split())
+
+# keys that the synthesis hints ask of the job, such as how inferred clock gates are read
+needed = []
+hints = folder / "inputs" / "stages" / "hints.lec"
+for line in hints.read_text().splitlines():
+    if found := re.match(r"# the job needs (.*)", line):
+        for key in found.group(1).split(","):
+            if not re.fullmatch(r"\s*\w+: \w+\s*", key):
+                raise SystemExit(f"unparsed key in {hints}: {key}")
+            needed.append(key.strip())
 job = [
     "input_paths:",
     "  - ['inputs/reference.v', 'inputs/reference.v.boxes']",
@@ -88,5 +98,6 @@ job = [
     "report_json: report.json",
     f"threads: {args.threads}",
     f"budget_wall_s: {args.budget}",
+    *needed,
 ]
 (folder / "job.yaml").write_text("\n".join(job) + "\n")

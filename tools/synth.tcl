@@ -12,13 +12,27 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# clock gates inferred on registers with an enable, where the settings name a gate cell
+if {$env(SYNTH_CLOCK_GATE) ne ""} {
+  set except [expr {$env(SYNTH_CLOCK_GATE_EXCEPT) eq "" ? {} : [list -except $env(SYNTH_CLOCK_GATE_EXCEPT)]}]
+  set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -min_bits $env(SYNTH_CLOCK_GATE_MIN_BITS) \
+    -max_bits $env(SYNTH_CLOCK_GATE_MAX_BITS) {*}$except
+}
+
 read_rtl -top $env(DESIGN_NAME) {*}$env(RTL_FILES)
 link_design $env(DESIGN_NAME)
 read_sdc -read_dir $env(SDC_DIR) $env(SYNTH_SDC)
+foreach port $env(SYNTH_UNTIMED_EXCEPTIONS) {
+  unset_path_exceptions -from [get_ports $port]
+}
 
 # inner stages guide the equivalence check and leave the netlist as it is
 file delete -force $env(REPORT_DIR)/stages
 synthesize -stages $env(REPORT_DIR)/stages
+if {$env(SYNTH_CLOCK_GATE) ne ""} {
+  file delete -force $env(REPORT_DIR)/hints
+  write_hints $env(REPORT_DIR)/hints
+}
 write_netlist $env(NETLIST)
 report_cell_usage > $env(REPORT_DIR)/cells.rpt
 report_design_area > $env(REPORT_DIR)/area.rpt

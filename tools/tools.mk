@@ -27,6 +27,8 @@ EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
 EQUIVALENCE_SCAN_OUTPUTS = scan_out
 EQUIVALENCE_SCAN_DATA = scan_in[0]
 EQUIVALENCE_OPTIONS =
+# synthesis folder that guides the check: its inner stages, or with inferred clock gates the hints
+EQUIVALENCE_HINTS = $(if $(SYNTH_CLOCK_GATE),hints,stages)
 
 # The checker refuses a path through a symbolic link and inputs in its working folder,
 # so it runs in the real folder $(2) with everything it reads in $(2)/inputs.
@@ -39,7 +41,7 @@ INPUT_DEF=$(1) OUTPUT_NETLIST=$(2)/$(DESIGN_NAME).v \
 $(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
   $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) --findings $(2)/reference.findings \
   -o $(2)/inputs/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
-cp -r $(dir $(NETLIST))stages $(2)/inputs/stages
+cp -r $(dir $(NETLIST))$(EQUIVALENCE_HINTS) $(2)/inputs/stages
 python3 tools/equivalence_job.py --design design.json --netlist $(2)/$(DESIGN_NAME).v --folder $(2) \
   --constants "$(EQUIVALENCE_CONSTANTS)" --scan-outputs "$(EQUIVALENCE_SCAN_OUTPUTS)" --scan-data "$(EQUIVALENCE_SCAN_DATA)" \
   --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) --liberty $(SLOW_LIB_FILES) $(EQUIVALENCE_OPTIONS)
