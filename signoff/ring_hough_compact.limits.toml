@@ -80,3 +80,8 @@ max = 1.25
 [[goal]]
 figure = "die_area_um2"
 max = 2.87e6
+
+# power of the next revision on the overlap workload at the typical corner: 15% below release 1.3's 68.00 mW
+[[goal]]
+figure = "power_mw"
+max = 57.8
