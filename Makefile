@@ -47,7 +47,7 @@ endef
 
 # synthesis
 $(BUILD)/synth/inputs.sha: $(SOURCE_STAMP) FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk)
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SETTINGS_FILES))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	NETLIST=$@ REPORT_DIR=$(@D) LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_SDC=$(FUNC_SDC) \

@@ -15,6 +15,19 @@ VARIANT_VIEWS = views
 # the outline's ceiling, held by the floorplan check
 FLOORPLAN_CHECK_OPTIONS = --max-die-area 2.87e6
 
+# synthesis
+# Registers with an enable get clock gates with a test enable, which scan insertion puts on scan_en. The skid
+# registers at both ports load on most cycles and stay ungated.
+export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export SYNTH_CLOCK_GATE = sg13g2_slgcp_1
+export SYNTH_CLOCK_GATE_MIN_BITS = 8
+export SYNTH_CLOCK_GATE_MAX_BITS = 32
+export SYNTH_CLOCK_GATE_EXCEPT = u_center.u_skid.* u_axis.u_output.spare_* u_axis.u_output.cand_*
+# The reset input's maximum delay, which bounds the scan capture path through the reset bypass, reads to
+# synthesis as an untimed clear on every register and keeps every enable off the gates. Synthesis times the
+# reset input at the full period, and the layout holds the maximum delay.
+export SYNTH_UNTIMED_EXCEPTIONS = rst_n
+
 # floorplan
 export CORE_UTILIZATION = 65
 # The accumulator pairs stand clear of the east core edge, so that A2/A3's channel opens at both ends, and

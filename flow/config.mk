@@ -22,6 +22,13 @@ export SDC_DIR = /opt/signoff
 # synthesis
 # scan flops, latches and the clock-gate cells are kept out; the gates are instantiated in the RTL
 export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+# gate cell for gates inferred on registers with an enable; empty: none
+export SYNTH_CLOCK_GATE =
+export SYNTH_CLOCK_GATE_MIN_BITS = 0
+export SYNTH_CLOCK_GATE_MAX_BITS = 0
+export SYNTH_CLOCK_GATE_EXCEPT =
+# inputs whose path exceptions synthesis leaves out
+export SYNTH_UNTIMED_EXCEPTIONS =
 
 # floorplan
 export CORE_UTILIZATION = 53

@@ -153,6 +153,7 @@ foreach pair $pairs {
 
 place_io
 swap_scan_flops
+connect_gate_test_enables
 source flow/pdn.tcl
 
 write_def $env(OUTPUT_DEF)

@@ -31,3 +31,30 @@ proc swap_scan_flops {} {
   }
   puts "scan: $count flops swapped for their scan twins"
 }
+
+# Clock gates that synthesis inferred come with their test enable tied low. It goes on scan_en, as on the
+# RTL's own gates, so that every register shifts.
+proc connect_gate_test_enables {} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set pin [$inst findITerm SCE]
+    set net [$pin getNet]
+    if {$net eq $enable} continue
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1 || ![string match sg13g2_tielo* [[[lindex $drivers 0] getMaster] getName]]} {
+      error "scan: [$inst getName] has its test enable on [$net getName], neither scan_en nor a tie"
+    }
+    $pin disconnect
+    $pin connect $enable
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [lindex $drivers 0]
+      odb::dbNet_destroy $net
+    }
+    incr count
+  }
+  puts "scan: $count inferred clock gates take their test enable from scan_en"
+}
+
