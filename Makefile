@@ -589,6 +589,22 @@ power-breakdown:
 	  --signoff-report $(POWER_SIGNOFF_REPORT) --activity $(POWER_ACTIVITY) --layout $(POWER_DEF) --parasitics $(POWER_SPEF) \
 	  --corner $(TYP_CORNER) --tolerance-pct $(POWER_TOLERANCE) --target "$(POWER_TARGET)" --output $(POWER_DIR)/breakdown.txt
 
+# How often each register with an enable loads on the workload, and what a clock gate in front of its group
+# would save, from a layout and the activity and instance power of its sign-off. An earlier release is measured
+# by pointing ENABLE_LAYOUT and ENABLE_SIGNOFF_DIR at its build; the report stays in this build folder.
+ENABLE_LAYOUT ?= $(POWER_DEF)
+ENABLE_SIGNOFF_DIR ?= $(POWER_SIGNOFF_DIR)
+ENABLE_REPORT ?= $(BUILD)/power/enable_activity.txt
+
+.PHONY: enable-activity
+enable-activity:
+	@for file in $(ENABLE_LAYOUT) $(ENABLE_SIGNOFF_DIR)/activity/activity.tcl $(ENABLE_SIGNOFF_DIR)/power/instances.tsv; do \
+	  test -f $$file || { echo "FAIL: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(ENABLE_REPORT))
+	python3 scripts/enable_activity.py --layout $(ENABLE_LAYOUT) --activity $(ENABLE_SIGNOFF_DIR)/activity/activity.tcl \
+	  --instances $(ENABLE_SIGNOFF_DIR)/power/instances.tsv --liberty $(firstword $(TYP_LIB_FILES)) --output $(ENABLE_REPORT)
+
 # What the metal fill of a layout's GDS does to its timing. The fill is added to copies of the routed
 # database twice: each piece as a signal net of its own, whose couplings are reduced to the grounded share that
 # floating metal passes on with its other neighbours quiet, and all of it as one grounded net, which bounds the
