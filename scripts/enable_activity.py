@@ -676,6 +676,12 @@ def main():
             row["saving"] += saving / bits
             row["widths"].append(bits)
 
+    # A register can't change more often than its enable loads it, so a wrong net or polarity shows here.
+    changes = [flop for entry in enables.values() for flop in entry["flops"]
+               if pin(flop, "Q")[0] / frequency > entry["load"] + 0.005]
+    if changes:
+        fail(f"{len(changes)} registers change more often than their enable loads, {changes[0]} first")
+
     def port(group):
         return any(re.match(pattern, group) for pattern in PORT_REGISTERS)
 
@@ -710,6 +716,7 @@ def main():
     for reason, count in sorted(reasons.items()):
         out(f"  not resolved, {reason:24s}{count}")
     out(f"distinct enables            {len(enables)}")
+    out(f"checked: no resolved register changes more often than its enable loads (0.5% margin)")
     out("")
     out(f"clock pin, quiet D          {measured:.3f} uW in the instance table, {modelled:.3f} uW modelled "
         f"({len(quiet)} registers at the full clock); spare registers {spare_uw:.3f} uW")
