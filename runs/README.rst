@@ -51,6 +51,7 @@ fill-2               f33c67c  fill in the timing     +0.477  0       +0.099  -- 
 signoff-10           f33c67c  sign-off, three PASS   +0.579  0       +0.100  0         0      936,464
 signoff-10 compact   f33c67c  sign-off, PASS         +0.447  0       +0.061  0         0      917,870
 release-5            f33c67c  release, three PASS    +0.579  0       +0.100  0         0      936,464
+measure-1            f33c67c  enable activity        --      --      --      --        --     --
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
