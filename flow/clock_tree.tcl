@@ -17,9 +17,10 @@ set_dont_touch [lsearch -all -inline -not -glob $spares *_flop]
 # one tree from clk to every flop, clock gate and macro clock pin, at most eight loads a net
 set cells [expr {$env(CTS_CELLS) eq "" ? {} : [list -buf_list $env(CTS_CELLS)]}]
 set diameter [expr {$env(CTS_CLUSTER_DIAMETER) eq "" ? {} : [list -sink_clustering_max_diameter $env(CTS_CLUSTER_DIAMETER)]}]
+set clones [expr {$env(CTS_CLONE_GATES) ? {-clone_clock_gates} : {}}]
 clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
   -max_skew $env(CTS_MAX_SKEW) -max_sink_slew $env(CTS_MAX_SINK_SLEW) -distance_between_buffers $env(CTS_BUF_DISTANCE) \
-  -apply_ndr none {*}$cells {*}$diameter
+  -apply_ndr none {*}$cells {*}$diameter {*}$clones
 set_dont_touch [lsearch -all -inline -glob $spares *_flop]
 
 # port budgets follow the tree from here on

@@ -16,13 +16,16 @@ VARIANT_VIEWS = views
 FLOORPLAN_CHECK_OPTIONS = --max-die-area 2.87e6
 
 # synthesis
-# Registers with an enable get clock gates with a test enable, which scan insertion puts on scan_en. The skid
-# registers at both ports load on most cycles and stay ungated.
+# Registers with an enable get clock gates with a test enable, which scan insertion puts on scan_en. Left
+# ungated: the skid registers at both ports, the configuration and memory test registers, whose own gates stay
+# shut on the workload, and the groups whose gate would cost more than it saves by the workload's activity.
 export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SYNTH_CLOCK_GATE = sg13g2_slgcp_1
 export SYNTH_CLOCK_GATE_MIN_BITS = 8
 export SYNTH_CLOCK_GATE_MAX_BITS = 32
-export SYNTH_CLOCK_GATE_EXCEPT = u_center.u_skid.* u_axis.u_output.spare_* u_axis.u_output.cand_*
+export SYNTH_CLOCK_GATE_EXCEPT = u_center.u_skid.* u_axis.u_output.spare_* u_axis.u_output.cand_* \
+  u_center.u_config.* u_mbist.* u_center.u_lanes.read_* u_center.u_lanes.data_* u_center.u_lanes.step \
+  u_center.u_scatter.merged_* u_center.u_peak_finder.candidate_* u_center.u_peak_finder.window_word
 # The reset input's maximum delay, which bounds the scan capture path through the reset bypass, reads to
 # synthesis as an untimed clear on every register and keeps every enable off the gates. Synthesis times the
 # reset input at the full period, and the layout holds the maximum delay.
@@ -30,6 +33,9 @@ export SYNTH_UNTIMED_EXCEPTIONS = rst_n
 
 # floorplan
 export CORE_UTILIZATION = 65
+# The outline of release 1.3, sized at 65%. Without the enables' selects that the clock gates replace, the
+# netlist would size a die 4% smaller.
+export DIE_SIZE = 1926.72 1481.76
 # The accumulator pairs stand clear of the east core edge, so that A2/A3's channel opens at both ends, and
 # the replay pair, which no longer fits the south row, stands in the south half of the middle band.
 export SOUTH_ROW = accumulator
@@ -51,8 +57,11 @@ export SPARE_BESIDE =
 export SPARE_MASTERS =
 
 # clock tree
-# the released tree's repeater distance
-export CTS_BUF_DISTANCE = 300
+# The block's repeater distance. The clock gates' branches are balanced against the ungated registers, and at
+# 300 um the tree reached its registers 2.3 to 2.7 ns after the clock pin, with 0.43 to 0.55 ns of skew.
+export CTS_BUF_DISTANCE = 600
+# a clock gate whose registers lie apart may be copied by location
+export CTS_CLONE_GATES = 1
 # Left to its own pick, the tree builder kept to buffers here, which by its own estimate add 21% to the
 # latency. The accumulator channels, the sinks farthest from the clock pin, then came 18 ps over the insertion
 # limit and 36 ps over the skew limit at the slow corner. Inverters may stand in the tree, as they do in the

@@ -33,6 +33,8 @@ export SYNTH_UNTIMED_EXCEPTIONS =
 # floorplan
 export CORE_UTILIZATION = 53
 export DIE_ASPECT = 1.3
+# die width and height in um, where an outline is kept; empty: sized by CORE_UTILIZATION and DIE_ASPECT
+export DIE_SIZE =
 export CORE_MARGIN = 7.56
 export PLACE_SITE = CoreSite
 export MACRO_CHANNEL = 60
@@ -154,6 +156,8 @@ export CTS_MAX_SINK_SLEW = 0.22
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 # cells of the tree; empty leaves the pick to the tree builder
 export CTS_CELLS =
+# copies of a clock gate for registers of it that lie apart
+export CTS_CLONE_GATES = 0
 
 # The routes round the macro rows are longer than the tree's estimates: tree buffers are sized up on the global
 # routes to this output slew at the slow corner, and the tree keeps to the two upper signal layers.

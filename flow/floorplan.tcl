@@ -40,7 +40,11 @@ set core_area [expr {$area / ($env(CORE_UTILIZATION) / 100.0)}]
 set b [expr {2.0 * $margin * ($ratio + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-set core_width [expr {round(($ratio * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
+set die_width [expr {$ratio * $die_height}]
+if {$env(DIE_SIZE) ne ""} {
+  lassign $env(DIE_SIZE) die_width die_height
+}
+set core_width [expr {round(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]

@@ -236,8 +236,13 @@ def main():
         expect(area <= arguments.max_die_area, f"die area {area:.0f} um2, at most {arguments.max_die_area:.0f} um2 allowed")
     start = read_def(arguments.floorplan) if arguments.floorplan else design
     starting = utilization(start, masters)
-    target = float(settings["CORE_UTILIZATION"])
-    expect(abs(starting - target) <= 1.0, f"starting utilization {starting:.1f} %, {target} % expected")
+    if settings.get("DIE_SIZE", "").split():
+        width, height = (float(value) for value in settings["DIE_SIZE"].split())
+        expect(abs(die[2] - die[0] - width) < 0.005 and abs(die[3] - die[1] - height) < 0.005,
+               f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {width} x {height} um expected")
+    else:
+        target = float(settings["CORE_UTILIZATION"])
+        expect(abs(starting - target) <= 1.0, f"starting utilization {starting:.1f} %, {target} % expected")
     notes.append(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {area:.0f} um2,"
                  f" aspect {aspect:.3f}, starting utilization {starting:.1f} %,"
                  f" placed {utilization(design, masters):.1f} %")
