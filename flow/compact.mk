@@ -68,9 +68,9 @@ export CTS_CLONE_GATES = 1
 # released one.
 export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-# The derivative was repaired without its fill and with the earlier stages' hold margin, and keeps 0.268 ns of
-# setup with its fill (release 1.2.1), so its layout stays as released.
-export ECO_FILL_PARASITICS = 0
+# The routed repair sees the fill, as the block's does. Repaired without it, the gated layout came out of the
+# repair with +0.004 ns at the slow corner on the argmax's compare chain, whose launching registers drive
+# 0.27 pF across 460 um. The derivative keeps the earlier stages' hold margin.
 export ECO_HOLD_MARGIN = 0.03
 
 # routing

@@ -28,6 +28,7 @@ UNIT_RULES = [
 # Rows for cells that belong to no unit of the RTL.
 OTHER_RULES = [
     ("clock tree", r"clkbuf_"),
+    ("inferred clock gates", r"clockgate\$_\d+"),
     ("spares", r"spare_\d+_\d+_"),
     ("scan and reset trees", r"((scan_enable|reset)_\d+_\d+_buffer|scan_(input|output)_\d+)$"),
     ("port buffers", r"(input|output)\d+$"),
