@@ -14,13 +14,81 @@ set spares [lmap inst [[ord::get_db_block] getInsts] {
 }]
 set_dont_touch [lsearch -all -inline -not -glob $spares *_flop]
 
+# A clock gate that synthesis inferred gets a copy for each group of its registers that lies apart. Groups are
+# halved along their longer side until each spans CTS_CLUSTER_DIAMETER at most. The gate keeps the largest
+# group, and each copy stands at the centre of its own.
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+proc split_by_location {iterms limit} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || max($width, $height) <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 1}]
+  set second [lmap item [lrange $sorted $half end] {lindex $item 1}]
+  return [concat [split_by_location $first $limit] [split_by_location $second $limit]]
+}
+
+proc clone_gates_by_location {diameter} {
+  set block [ord::get_db_block]
+  set limit [expr {round($diameter * [$block getDbUnitsPerMicron])}]
+  set copies 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match clockgate* [$inst getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [split_by_location $sinks $limit]]
+    if {[llength $groups] < 2} continue
+    incr gates
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation {*}[centre_of $group]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "clock gates: $copies copies of $gates inferred gates whose registers span over $diameter um"
+}
+
+if {$env(CTS_CLONE_GATES)} {
+  clone_gates_by_location $env(CTS_CLUSTER_DIAMETER)
+  connect_supplies
+  detailed_placement
+}
+
 # one tree from clk to every flop, clock gate and macro clock pin, at most eight loads a net
 set cells [expr {$env(CTS_CELLS) eq "" ? {} : [list -buf_list $env(CTS_CELLS)]}]
 set diameter [expr {$env(CTS_CLUSTER_DIAMETER) eq "" ? {} : [list -sink_clustering_max_diameter $env(CTS_CLUSTER_DIAMETER)]}]
-set clones [expr {$env(CTS_CLONE_GATES) ? {-clone_clock_gates} : {}}]
 clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
   -max_skew $env(CTS_MAX_SKEW) -max_sink_slew $env(CTS_MAX_SINK_SLEW) -distance_between_buffers $env(CTS_BUF_DISTANCE) \
-  -apply_ndr none {*}$cells {*}$diameter {*}$clones
+  -apply_ndr none {*}$cells {*}$diameter
 set_dont_touch [lsearch -all -inline -glob $spares *_flop]
 
 # port budgets follow the tree from here on

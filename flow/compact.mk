@@ -60,7 +60,8 @@ export SPARE_MASTERS =
 # The block's repeater distance. The clock gates' branches are balanced against the ungated registers, and at
 # 300 um the tree reached its registers 2.3 to 2.7 ns after the clock pin, with 0.43 to 0.55 ns of skew.
 export CTS_BUF_DISTANCE = 600
-# a clock gate whose registers lie apart may be copied by location
+# A clock gate whose registers span more than a leaf gets a copy for each part, since the tree builder's own
+# copying made none: 53 of 565 gates had registers up to 799 um apart.
 export CTS_CLONE_GATES = 1
 # Left to its own pick, the tree builder kept to buffers here, which by its own estimate add 21% to the
 # latency. The accumulator channels, the sinks farthest from the clock pin, then came 18 ps over the insertion
@@ -72,6 +73,9 @@ export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 # repair with +0.004 ns at the slow corner on the argmax's compare chain, whose launching registers drive
 # 0.27 pF across 460 um. The derivative keeps the earlier stages' hold margin.
 export ECO_HOLD_MARGIN = 0.03
+# Sign-off's extraction read 307.7 fF on a net that the routed repair, with a margin of 10%, had left under the
+# 300 fF limit.
+export ECO_CAP_MARGIN = 20
 
 # routing
 # Vertical wires from the denser middle band turn at the band's edge under the north row's middle pairs, where
