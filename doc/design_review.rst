@@ -14,7 +14,9 @@ layout picture, congestion map, worst paths, settings, run records and views
 were reviewed after its sign-off, and H6 the derivation of the static drop
 after release 1.2.1. J1 to J6 concern the block of release 1.2.1, whose
 traces, fill method and figures were reviewed after its release, and the
-block's new layout of release 1.3. The table lists each finding with its failing case, its
+block's new layout of release 1.3. P1 to P6 concern the plan to bring the
+compact derivative to 15% less power for release 1.4 by clock gating, and
+were raised before it was laid out. The table lists each finding with its failing case, its
 severity, the fix or the reason for none, and the run that covers it.
 
 .. list-table::
@@ -450,6 +452,67 @@ severity, the fix or the reason for none, and the run that covers it.
      - The routed repair keeps a hold margin of 0.1 ns
        (``ECO_HOLD_MARGIN``); the derivative keeps its released 0.03 ns.
      - run signoff-10 (hold in every mode and corner)
+   * - P1
+     - The memory test reads the macros through datapath registers (the vote
+       banks' ``read_word``, the locus table's ``read_data``) while
+       ``flush`` holds every functional valid low. An enable on a read
+       stage's valid would stop those registers in the test, and
+       ``bist_fail`` would rise on fault-free macros.
+     - serious
+     - The gates are inferred only on registers that have an enable in the
+       RTL. The read stages have none, so they load on every edge as
+       before. No enable was added (the second lever was not needed), so no
+       read stage loads on its valid.
+     - the testbench's bist run in sign-off's bench check and the memory
+       test simulation on the final netlist (runs gate-1 and signoff-11)
+   * - P2
+     - A gate's clock pin balanced as an ordinary sink puts its registers
+       0.2 to 0.4 ns after the ungated ones, against a derivative skew of
+       0.488 ns and a limit of 0.543 ns.
+     - serious
+     - The tree builder balances the branches behind each gate against the
+       rest of the tree, and the tree takes the block's repeater distance of
+       600 um. The project's clock check measures every register and macro
+       clock pin, behind gates or not: 0.385 ns of skew at the slow corner,
+       insertion 1.791 to 2.177 ns. At 300 um one trial came to 0.546 ns.
+       Gates whose registers span more than a leaf are copied by location.
+     - runs gate-1, clock-4 (``make clock-trace``) and signoff-11
+   * - P3
+     - The clock tree is no power lever (the derivative's 546 extra tree
+       cells cost about 0.2 mW), so it must absorb the gate stage.
+     - minor
+     - With a repeater every 600 um the gated tree has 12 levels, against
+       17 in release 1.3 and 19 for the gated tree at 300 um. It has 3,170
+       cells against 2,240, but they draw 10.18 mW against 13.52 mW, since
+       most of its last nets now run behind gates. The 666 gates draw
+       1.35 mW.
+     - runs gate-1 and clock-4
+   * - P4
+     - ``accept`` into the event record drives 721 selects, which a few
+       gates would replace.
+     - minor
+     - The event record is gated: its 721 registers stand behind inferred
+       gates whose clock runs under 0.1% of the workload's cycles.
+     - run gate-1
+   * - P5
+     - A mutant that widens an enable of the second lever back to every
+       edge cannot be seen at the ports.
+     - minor
+     - The second lever was not applied, since the inferred gates alone
+       brought the derivative to 54.5 mW, so no such enable and no such
+       mutant exist. Sign-off's mutants run on the derivative's RTL, which
+       is unchanged.
+     - run signoff-11 (mutants)
+   * - P6
+     - The derivative's design description is built from every patch of
+       the change's folder, so a power patch placed there would reach the
+       changed block too.
+     - minor
+     - No power patch was written. The derivative's sources are those of
+       the change's patch set, and the gates come from its synthesis
+       settings alone (``flow/compact.mk``).
+     - the frozen and changed blocks rebuilt to release 1.3's databases
+       (run signoff-11)
 
 The review also recomputed the following and found them sound: the macro
 area of 1.037 mm2 and the die for 53% utilization, the north and south macro

@@ -350,30 +350,43 @@ each feed position, as in the block. The TopMetal2 fill is the cell
 stand in one chip's layout without a name clash with the block's
 ``ring_hough_fill_TopMetal2``.
 
+From release 1.4 the derivative gates the clock of the registers that hold
+an enable in the RTL, by 565 ``sg13g2_slgcp_1`` gates that synthesis infers
+and 101 copies of them that the tree stage places beside registers of a gate
+that lie apart. Each gate or copy takes its clock from a leaf of the tree and
+drives one leaf buffer or up to eight registers directly, and its test enable
+is on ``scan_en``, so every flip-flop shifts in the shift mode. The tree
+balances the registers behind the gates against the others. On the workload
+the 4,063 gated registers see 8.6% of the clock edges, and the derivative's
+workload power falls from 68.0 mW (release 1.3) to 54.5 mW at the typical
+corner.
+
 The clock reaches every register and macro clock pin of the derivative in
 the times below, on the extracted wires with the kit's cut resistance and
 with the 5% derate on every arrival, in each of the func, capture and shift
-modes (the project's clock check in run signoff-9). The largest slew at a
-register at the typical corner is 64.1 ps by that check and 61.9 ps by
-sign-off's, against 150 ps.
+modes, registers behind the gates included (the project's clock check in run
+signoff-11). The largest slew at a register at the typical corner is 63.0 ps
+by that check, against 150 ps.
 
 ======  ====================  ========
 Corner  Insertion delay       Skew
 ======  ====================  ========
-slow    2.002 to 2.490 ns     0.488 ns
-typ     1.251 to 1.571 ns     0.320 ns
-fast    0.835 to 1.055 ns     0.220 ns
+slow    1.791 to 2.177 ns     0.385 ns
+typ     1.115 to 1.399 ns     0.284 ns
+fast    0.735 to 0.956 ns     0.221 ns
 ======  ====================  ========
 
 The tree's leaves span 100 um at most, so that none drives registers on both
-sides of a macro (run clock-2). In run signoff-9 the derivative has +0.447 ns
-of setup slack at the slow corner and +0.061 ns of hold slack at the fast
-corner, and its workload power is 68.0 mW. Its static drop from the five feed
-points is 0.66% at the workload power and 1.21% (VDD) at 1.25 times it,
-against 2% per rail. Its SPEF leaves out the fill as the block's does; with
-the fill as floating metal its setup slack is +0.268 ns and its hold slack
-+0.069 ns in functional mode (run fill-1). Its Metal2 and Metal3 solid fill
-keeps 0.8 um from the wires.
+sides of a macro (run clock-2), and its upper branches have a repeater every
+600 um, as the block's (run clock-4). In run signoff-11 the derivative has
++0.387 ns of setup slack at the slow corner and +0.091 ns of hold slack at
+the fast corner, and its workload power is 54.49 mW. Its static drop from the
+five feed points is 0.97% (VDD) at 1.25 times that power, against 2% per
+rail. Its SPEF leaves out the fill as the block's does; with the fill as
+floating metal its setup slack is +0.023 ns and its hold slack +0.056 ns in
+functional mode (run gate-1). Its routed repair, like the block's, reads the
+fill's parasitics. Its Metal2 and Metal3 solid fill keeps 0.8 um from the
+wires.
 
 What differs from release 1.1:
 
@@ -388,6 +401,9 @@ What differs from release 1.1:
   square fill left both layers under the kit's 35% global density minimum
 - the clock tree is built to a skew target of 0.15 ns instead of 0.3 ns,
   with leaves of 100 um at most and wires estimated on Metal4 and Metal5
+- from release 1.4, the clock gates inferred by synthesis and their copies,
+  and the tree's repeater distance of 600 um; the outline, floorplan, pins,
+  grid, modes and constraints are those of release 1.3
 - its own hand-off views, written by ``make VARIANT=compact views`` into
   ``build/ring_hough_compact/views/``, with the abstract and the three timing
   models committed in ``views/compact/``; the block's views do not fit it

@@ -530,6 +530,18 @@ that shift clocks every flip-flop. The enable of a gate is computed by its own
 unit and is true whenever any flip-flop of the unit changes at the next edge,
 because a missed edge is a functional fault.
 
+From release 1.4 the compact derivative also gates the registers that hold
+an enable in the RTL, by gates that synthesis infers from those enables
+(``sg13g2_slgcp_1``, 565 of them for 4,063 registers, and 101 copies). A gate stands for
+every enable that holds 8 registers or more, up to the eight clock pins that
+the cell may drive. The skid registers at both ports, the configuration and
+memory test registers, whose own gates stay shut in operation, and the
+groups that load on most cycles are left ungated. The floorplan puts each
+inferred gate's test enable on ``scan_en``, as on the RTL's own gates, and
+where a gate's registers span more than 100 um the tree stage gives each part
+a copy of the gate. The tree balances the registers behind the gates against
+the others, and skew is measured over every register.
+
 =================================  ==============================================
 Gated clock                        Runs
 =================================  ==============================================
@@ -576,7 +588,11 @@ counted as its scan twin its cells and the 15 macros cover 1.822 mm2
 same margins the die is 1,926.72 x 1,481.76 um, or 2.855 mm2, under the
 derivative's ceiling of 2.87 mm2 (2.87e6 um2 in its limits). The project's
 floorplan check measures the die area from the DEF and holds it to that
-ceiling, because sign-off's area figures count the bounding box.
+ceiling, because sign-off's area figures count the bounding box. From release
+1.4 the derivative's netlist carries clock gates in place of most enable
+selects and synthesizes to 29,605 cells, which at 65% would give a die 4%
+smaller. The outline is kept as given (``DIE_SIZE``), at a starting
+utilization of 62.8%, and the floorplan check holds the die to it.
 
 The derivative's utilization is set by the openings of the macro rows rather
 than by cell density. The macros block Metal1 to Metal4, and every wire into
@@ -719,6 +735,17 @@ resistance and every cut a tenth of the kit's resistance. On the block laid
 out again for release 1.3 (run signoff-10), on the same power grid, the
 changed block draws 67.91 mW, sign-off's drop is 0.70%, and the project's
 analysis gives 1.28% on VDD at 1.25 times that power.
+
+The compact derivative of release 1.3 draws 68.00 mW on the same workload
+(run signoff-10). The chip's next revision asks each engine for 15% less, so
+the derivative's goal is 0.85 x 68.00 = 57.8 mW. Release 1.3 put 28.2 mW of
+the derivative's power into the clock pins of its flip-flops and 13.5 mW into
+its clock tree, while the registers with an enable held their value on most
+cycles of the event (run measure-1), so the gates of section Clocks, reset and
+test take the derivative to 54.49 mW (run gate-1). Its drop limits stay 2% at
+1.25 times its power and 1.6% at its power. The project's analysis at
+1.25 x 54.49 = 68.1 mW gives 0.97% on VDD and 0.99% on VSS, on the same grid
+and feed points as release 1.3 (1.21% on VDD at 1.25 x 68.00 mW).
 
 Timing budgets
 ==============

@@ -52,6 +52,8 @@ signoff-10           f33c67c  sign-off, three PASS   +0.579  0       +0.100  0  
 signoff-10 compact   f33c67c  sign-off, PASS         +0.447  0       +0.061  0         0      917,870
 release-5            f33c67c  release, three PASS    +0.579  0       +0.100  0         0      936,464
 measure-1            f33c67c  enable activity        --      --      --      --        --     --
+gate-1               8b79bac  compact, 8 trials      +0.387  0       +0.091  0         0      --
+clock-4              8b79bac  compact's gated tree   +0.387  0       +0.091  0         --     --
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -81,7 +83,7 @@ with the settings-driven scripts and found every database and view the same.
 drc-3 is a whole sign-off of the derivative's earlier layout that failed on
 the kit's filler rules, stopped before the released configurations ended, and
 drc-4 one of route-3's layout that failed on fill off the drawing grid.
-signoff-8            bc291d9  sign-off, three PASS   +0.211  0       +0.054  0         0      906,913
+signoff-8 ran ``make signoff`` on a clean checkout for the frozen design, the
 changed design and the derivative (the first row gives the changed design,
 the second the derivative), and release-3 is release 1.2 on its build.
 
@@ -98,3 +100,9 @@ traces the fill's worst path of release 1.2.1, and clock-3 lays the block
 out again with six trees (its slacks the project's, for the changed layout
 of the tree kept). fill-2 gives the project's fill timing of the new layout,
 with the fill floating. signoff-10 and release-5 are release 1.3.
+
+measure-1 measures how often each register with an enable loads on the
+workload, in release 1.3's derivative. gate-1 puts clock gates into the
+derivative by synthesis and lays it out in eight trials, and clock-4 gives
+their trees; the slacks of both rows are sign-off's timing check on the
+trial kept, run on its own build.
