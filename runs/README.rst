@@ -52,7 +52,7 @@ signoff-10           f33c67c  sign-off, three PASS   +0.579  0       +0.100  0  
 signoff-10 compact   f33c67c  sign-off, PASS         +0.447  0       +0.061  0         0      917,870
 release-5            f33c67c  release, three PASS    +0.579  0       +0.100  0         0      936,464
 measure-1            f33c67c  enable activity        --      --      --      --        --     --
-gate-1               8b79bac  compact, 8 trials      +0.387  0       +0.091  0         0      --
+gate-1               8b79bac  compact, 9 trials      +0.387  0       +0.091  0         0      --
 clock-4              8b79bac  compact's gated tree   +0.387  0       +0.091  0         --     --
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
@@ -103,6 +103,6 @@ with the fill floating. signoff-10 and release-5 are release 1.3.
 
 measure-1 measures how often each register with an enable loads on the
 workload, in release 1.3's derivative. gate-1 puts clock gates into the
-derivative by synthesis and lays it out in eight trials, and clock-4 gives
+derivative by synthesis and lays it out in nine trials, and clock-4 gives
 their trees; the slacks of both rows are sign-off's timing check on the
 trial kept, run on its own build.
