@@ -16,8 +16,8 @@ elsewhere, and the clock figures the project's check.
 Synthesis
 ---------
 
-With a gate cell named, synthesis gated nothing in the whole design
-(``no clock gates: no enable can be taken``), while each of the scatter, the
+With a gate cell named, synthesis gated nothing in the whole design (its
+note is quoted in ``tools/README.rst``), while each of the scatter, the
 argmax, the output and the axis stage alone took gates. The cause is the
 reset input's maximum delay in the functional constraints
 (``set_max_delay 3.75 -from rst_n``), which bounds the scan capture path
@@ -97,12 +97,33 @@ workload: the scatter's queue entries 15.4%, the axis vote's queues 6.5%,
 the argmax 2.0%, and the event record and the output's holding registers
 under 0.1%.
 
+Sign-off's checks on G' (``--only bench,parasitics,power,slack,clocks,electrical,equiv,rtl,structure,crossings``):
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 67 s
+   PASS  slack        57 of 57 items passed, 68 s
+   PASS  clocks       15 of 15 items passed, 116 s
+   PASS  power        3 of 3 items passed, 123 s
+   power_mw=54.493 setup_slack_ns=0.38668 hold_slack_ns=0.090957
+
+and the breakdown's groups (``make VARIANT=compact power-breakdown``):
+
+.. code-block:: text
+
+   group                                  cells   internal  switching   leakage      total  share
+   macros                                    15     21.583      0.000    0.0017     21.584  39.6%
+   clock network                           3842      6.079      5.464    0.0013     11.545  21.2%
+   registers                               8176     16.147      0.942    0.0056     17.094  31.3%
+   combinational                         140375      1.299      2.975    0.0310      4.305   7.9%
+   total                                 152408     45.108      9.381    0.0396     54.528 100.0%
+
 Copies by location
 ------------------
 
 In E, 53 of the 565 gates have registers that span more than a leaf's
-100 um, the widest 799 um. The tree builder was allowed to copy them
-(``-clone_clock_gates``) and made no copy. The tree stage then copies them
+100 um, the widest 799 um. The tree builder was allowed to copy them and
+made no copy. The tree stage then copies them
 itself (``CTS_CLONE_GATES``): each group of a gate's registers that spans
 more than 100 um is halved along its longer side until every part fits, and
 each part beyond the largest gets a copy of the gate at its centre, on the
