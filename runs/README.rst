@@ -52,8 +52,11 @@ signoff-10           f33c67c  sign-off, three PASS   +0.579  0       +0.100  0  
 signoff-10 compact   f33c67c  sign-off, PASS         +0.447  0       +0.061  0         0      917,870
 release-5            f33c67c  release, three PASS    +0.579  0       +0.100  0         0      936,464
 measure-1            f33c67c  enable activity        --      --      --      --        --     --
-gate-1               8b79bac  compact, 9 trials      +0.387  0       +0.091  0         0      --
+gate-1               8b79bac  compact, 9 trials      +0.387  0       +0.091  0         0      871,787
 clock-4              8b79bac  compact's gated tree   +0.387  0       +0.091  0         --     --
+signoff-11           19b9562  sign-off, three PASS   +0.579  0       +0.100  0         0      936,464
+signoff-11 compact   19b9562  sign-off, PASS         +0.387  0       +0.091  0         0      871,787
+release-6            19b9562  release, three PASS    +0.579  0       +0.100  0         0      936,464
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -106,3 +109,5 @@ workload, in release 1.3's derivative. gate-1 puts clock gates into the
 derivative by synthesis and lays it out in nine trials, and clock-4 gives
 their trees; the slacks of both rows are sign-off's timing check on the
 trial kept, run on its own build.
+signoff-11 and release-6 are release 1.4; the block's rows equal
+signoff-10's, since its layout is unchanged.

@@ -45,17 +45,17 @@ ring_hough_compact,bench_event_period_cycles,3611.55
 ring_hough_compact,bench_vote_lanes,4
 ring_hough_compact,bench_window_end_ns,297345
 ring_hough_compact,bench_window_start_ns,88432.5
-ring_hough_compact,cell_area_um2,917870
+ring_hough_compact,cell_area_um2,871787
 ring_hough_compact,center_stage_load,1
 ring_hough_compact,core_area_um2,2.80328e+06
 ring_hough_compact,die_area_um2,2.85494e+06
 ring_hough_compact,excepted_endpoints,31992
 ring_hough_compact,exceptions,12
-ring_hough_compact,hold_slack_ns,0.061179
+ring_hough_compact,hold_slack_ns,0.090957
 ring_hough_compact,max_delays_ns,23.75
 ring_hough_compact,period_ns,7.5
-ring_hough_compact,power_mw,67.9962
-ring_hough_compact,setup_slack_ns,0.446769
-ring_hough_compact,synth_cells,38605
-ring_hough_compact,timed_endpoints,76789
-ring_hough_compact,wire_length_um,2.80363e+06
+ring_hough_compact,power_mw,54.4931
+ring_hough_compact,setup_slack_ns,0.386676
+ring_hough_compact,synth_cells,29590
+ring_hough_compact,timed_endpoints,78787
+ring_hough_compact,wire_length_um,2.59643e+06
