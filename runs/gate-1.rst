@@ -58,7 +58,8 @@ Power is in mW, slack in ns (setup at the slow corner, hold at the fast one),
 and the fill column is the setup slack with the metal fill floating. A met
 every target, but its die had shrunk by 4%: the floorplan sizes the core from
 the netlist's cell area at 65%, and the gates replace most of the enable
-selects (27,707 synthesized cells against release 1.3's 38,605). The derivative now keeps release 1.3's outline (``DIE_SIZE``,
+selects (27,707 synthesized cells against release 1.3's 38,620). The
+derivative now keeps release 1.3's outline (``DIE_SIZE``,
 1,926.72 x 1,481.76 um), which the floorplan check holds. B and C take the
 block's repeater distance; at 300 um the gated tree had 19 levels and C' came
 3 ps over the 0.543 ns skew limit (run clock-4). C leaves ungated the groups
