@@ -62,7 +62,7 @@ selects (27,707 synthesized cells against release 1.3's 38,620). The
 derivative now keeps release 1.3's outline (``DIE_SIZE``,
 1,926.72 x 1,481.76 um), which the floorplan check holds. B and C take the
 block's repeater distance; at 300 um the gated tree had 19 levels and C' came
-3 ps over the 0.543 ns skew limit (run clock-4). C leaves ungated the groups
+3 ps over the release's skew target of 0.543 ns (run clock-4). C leaves ungated the groups
 that measure-1 found to cost more than they save, and the configuration and
 memory test registers, whose own gates stay shut on the workload.
 
