@@ -1,0 +1,21 @@
+# 150 MHz speed grade: the compact derivative, with its clock gates and on its outline, closed at a 6.666 ns
+# period. The compact derivative's settings stand in flow/compact.mk; only those that differ stand here.
+include flow/compact.mk
+BASE_SETTINGS = flow/compact.mk
+BUILD = build/ring_hough_fast
+SIGNOFF_CONFIG = signoff/ring_hough_fast.toml
+SIGNOFF_NAME = ring_hough_fast
+# the compact derivative's function with the speed grade's own patches (fast/)
+DESIGN_JSON = build/ring_hough_fast/src/design.json
+SOURCE_STAMP = build/ring_hough_fast/src.done
+PLACED_IMAGE = doc/images/ring_hough_fast_placed.png
+FINAL_IMAGE = doc/images/ring_hough_fast_final.png
+COMMITTED_VIEWS = views/fast
+
+# constraints at 150 MHz; scan shift and capture keep their 40 ns
+export FUNC_SDC = constraints/ring_hough_fast_func.sdc
+export FLOW_SDC = constraints/ring_hough_fast_flow.sdc
+export MODE_SDCS = constraints/ring_hough_fast_func.sdc constraints/ring_hough_capture.sdc constraints/ring_hough_shift.sdc
+
+# hand-off
+export FILL_PREFIX = ring_hough_fast
