@@ -91,6 +91,7 @@ classes: $(PLACE_DEF) flow/report_classes.tcl
 	  $(run_layout) -log $(BUILD)/place/classes.log flow/report_classes.tcl > /dev/null || { tail -20 $(BUILD)/place/classes.log; exit 1; }
 	@cat $(BUILD)/place/classes.txt
 
+
 image: $(PLACED_IMAGE)
 $(PLACED_IMAGE): $(PLACE_DEF) flow/image.tcl
 	@mkdir -p $(@D)
@@ -702,3 +703,11 @@ path-trace: $(FILL_TIMING_DIR)/fill_timing.txt flow/path_trace.tcl scripts/path_
 	  $(run_layout) -log $(TRACE_DIR)/path_trace.log flow/path_trace.tcl > /dev/null || { tail -20 $(TRACE_DIR)/path_trace.log; exit 1; }
 	python3 scripts/path_trace.py $(TRACE_DIR)/path_trace.raw > $(TRACE_DIR)/path_trace.txt
 	@cat $(TRACE_DIR)/path_trace.txt
+
+# the same classes on the repaired routed layout with its fill floating, at the slow corner
+.PHONY: fill-classes
+fill-classes: $(FILL_TIMING_DIR)/fill_timing.txt flow/report_classes.tcl
+	CORNERS=slow INPUT_DEF=$(FILL_LAYOUT_DEF) SDC=$(FUNC_SDC) SPEF=$(FILL_TIMING_DIR)/floating_slow.spef CLASS_PATHS=$(CLASS_PATHS) \
+	  REPORT=$(FILL_TIMING_DIR)/classes.txt \
+	  $(run_layout) -log $(FILL_TIMING_DIR)/classes.log flow/report_classes.tcl > /dev/null || { tail -20 $(FILL_TIMING_DIR)/classes.log; exit 1; }
+	@cat $(FILL_TIMING_DIR)/classes.txt

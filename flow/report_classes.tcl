@@ -1,8 +1,13 @@
-source flow/setup.tcl
-
-read_stage $env(INPUT_DEF)
-read_sdc $env(SDC)
-estimate_parasitics -placement
+# placed with an ideal clock, or extracted with the tree when SPEF names the parasitics of one corner
+if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
+  source flow/corners.tcl
+  read_extracted $env(INPUT_DEF) $env(SDC) $env(SPEF)
+} else {
+  source flow/setup.tcl
+  read_stage $env(INPUT_DEF)
+  read_sdc $env(SDC)
+  estimate_parasitics -placement
+}
 
 # worst setup paths of each class, one line a path
 proc worst {count args} {
