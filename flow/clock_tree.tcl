@@ -91,6 +91,41 @@ clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -sink_clustering_size $env(
   -apply_ndr none {*}$cells {*}$diameter
 set_dont_touch [lsearch -all -inline -glob $spares *_flop]
 
+# Useful skew for the SRAM reads: a macro clock pin named in CTS_MACRO_CLOCKS_UP leaves the leaf buffer that
+# drives only its own macro's clock pins and takes the leaf's input net, so that its access starts one buffer
+# earlier. The leaf keeps the macro's other clock pins (write port and memory test).
+proc advance_macro_clocks {pins} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+      set driver ""
+      set others 0
+      foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} {
+          set driver [$sink getInst]
+        } elseif {[$sink getInst] ne $inst} {
+          incr others
+        }
+      }
+      if {$driver eq "" || $others > 0} continue
+      if {![get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} continue
+      set input [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $input
+      incr moved
+    }
+  }
+  puts "macro clocks: $moved pins moved one buffer up the tree"
+}
+
+if {$env(CTS_MACRO_CLOCKS_UP) ne ""} {
+  advance_macro_clocks $env(CTS_MACRO_CLOCKS_UP)
+}
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)

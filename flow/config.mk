@@ -157,6 +157,8 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 # cells of the tree; empty leaves the pick to the tree builder
 export CTS_CELLS =
 # copies of a clock gate for registers of it that lie apart
+# macro clock pins taken one buffer up the tree (none)
+export CTS_MACRO_CLOCKS_UP =
 export CTS_CLONE_GATES = 0
 
 # The routes round the macro rows are longer than the tree's estimates: tree buffers are sized up on the global

@@ -17,5 +17,10 @@ export FUNC_SDC = constraints/ring_hough_fast_func.sdc
 export FLOW_SDC = constraints/ring_hough_fast_flow.sdc
 export MODE_SDCS = constraints/ring_hough_fast_func.sdc constraints/ring_hough_capture.sdc constraints/ring_hough_shift.sdc
 
+# clock tree
+# The SRAM reads limit the period: 5.39 ns of access at the slow corner leaves about 0.5 ns. Each macro's read
+# port clock comes one leaf buffer earlier than its read registers'.
+export CTS_MACRO_CLOCKS_UP = A_CLK
+
 # hand-off
 export FILL_PREFIX = ring_hough_fast

@@ -1,4 +1,4 @@
-# placed with an ideal clock, or extracted with the tree when SPEF names the parasitics of one corner
+# placed with an ideal clock or with the built tree (PROPAGATED), or extracted with the tree when SPEF names the parasitics of one corner
 if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
   source flow/corners.tcl
   read_extracted $env(INPUT_DEF) $env(SDC) $env(SPEF)
@@ -6,6 +6,10 @@ if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
   source flow/setup.tcl
   read_stage $env(INPUT_DEF)
   read_sdc $env(SDC)
+  if {[info exists env(PROPAGATED)] && $env(PROPAGATED)} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+  }
   estimate_parasitics -placement
 }
 
