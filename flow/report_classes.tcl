@@ -26,9 +26,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set write_pins [get_pins -of_objects $bank_macros -filter "name =~ B_DIN* || name =~ B_BM*"]
 set bist_pins [get_pins -of_objects $macros -filter "name =~ *_BIST*"]
-set loop_ends [get_pins -hierarchical {*u_bank.last_word*/D *pair_clamp*/D}]
-set take_ends [get_pins -hierarchical {*u_argmax.pair_votes*/D *u_peak_finder.window*/D *u_peak_finder.value*/D}]
-set argmax_ends [get_pins -hierarchical {*u_argmax.half_*/D *u_argmax.best_*/D}]
+set loop_ends [get_pins -hierarchical {*u_bank.last_word*/D *pair_clamp*/D *u_bank.clamp*/D *u_bank.byte_clamp*/D}]
+set take_ends [get_pins -hierarchical {*u_argmax.pair_votes*/D *u_peak_finder.window*/D *u_peak_finder.value*/D *u_bank.take_*/D}]
+set argmax_ends [get_pins -hierarchical {*u_argmax.quad_*/D *u_argmax.half_*/D *u_argmax.best_*/D}]
 set scatter_ends [get_pins -hierarchical {*u_scatter.*/D *u_scatter.*/GATE}]
 set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
 set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
