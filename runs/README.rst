@@ -57,6 +57,7 @@ clock-4              8b79bac  compact's gated tree   +0.387  0       +0.091  0  
 signoff-11           19b9562  sign-off, three PASS   +0.579  0       +0.100  0         0      936,464
 signoff-11 compact   19b9562  sign-off, PASS         +0.387  0       +0.091  0         0      871,787
 release-6            19b9562  release, three PASS    +0.579  0       +0.100  0         0      936,464
+loop-1               1259043  placement, 150 MHz     +0.525  0       --      --        --     --
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
