@@ -22,5 +22,11 @@ export MODE_SDCS = constraints/ring_hough_fast_func.sdc constraints/ring_hough_c
 # port clock comes one leaf buffer earlier than its read registers'.
 export CTS_MACRO_CLOCKS_UP = A_CLK
 
+# routing
+# The speed grade's registers and adders add 8% of cell area. The first global routes overflowed by 2 to 9 on
+# Metal3 and Metal5 just below the north row, west of its middle gap, where the histogram banks' wires turn
+# west out of the gap.
+export ROUTE_MACRO_ROW_ADJUSTMENTS = Metal2 0.05 Metal3 0.2 Metal4 0 Metal5 0.05
+
 # hand-off
 export FILL_PREFIX = ring_hough_fast
