@@ -17,7 +17,9 @@ traces, fill method and figures were reviewed after its release, and the
 block's new layout of release 1.3. P1 to P6 concern the plan to bring the
 compact derivative to 15% less power for release 1.4 by clock gating, and
 were raised before it was laid out. The table lists each finding with its failing case, its
-severity, the fix or the reason for none, and the run that covers it.
+severity, the fix or the reason for none, and the run that covers it. The
+findings on the 150 MHz speed grade ``ring_hough_fast`` have a table of their
+own in section Speed grade, numbered S1 to S8 apart from the plan's S1 to S4.
 
 .. list-table::
    :header-rows: 1
@@ -524,6 +526,118 @@ review of the compact derivative found sound the static drop, which it scaled
 and did not analyze, the TopMetal2 fill density with the corridors kept free
 (about 32.7% against a 25% minimum), and the port budgets, clock figures, scan
 chains, decap share and feed positions at the new width.
+
+Speed grade
+-----------
+
+The plan for the speed grade, the compact derivative closed at a 6.666 ns
+period for release 1.5, was reviewed with the released RTL of the vote banks,
+scatter, argmax, output skid and memory test controller, the timing budgets
+and the records of the compact derivative, before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The loop's flip-flop endpoints get 6.666 - 0.23 - 0.6 - 0.3 = 5.54 ns
+       less the derate, not the write pins' 6.22 ns. The take from
+       ``forward_last`` through the ``current_word`` mux and ``take_data``
+       into the argmax's ``pair_votes`` kept +0.302 ns at 7.5 ns and missed
+       by 0.325 ns with fill at 150 MHz (run measure-2).
+     - serious
+     - ``take_data`` and its valid bit are registered at each bank, and each
+       bank adds to the read, last and older words from their own registers
+       (``fast/10-loop.patch``). Only the readout and the argmax search come
+       later, outside the center stage's figure.
+     - the locked testbench on the patched RTL; take class +0.735 to
+       +1.706 ns placed (run loop-1), +0.197 ns filled (run route-4)
+   * - S2
+     - A queue's ``level`` ran through ``free`` and ``limit`` to the enqueue,
+       the entries' write enables and their inferred gates, whose clock comes
+       about 0.2 ns early. A register stage there would change the queue,
+       since ``advance`` stalls the lanes in the same cycle.
+     - serious
+     - The level is held as a thermometer code (``filled``) and a bank's
+       room for a whole group a cycle ahead (``crowded``), so the queue
+       admits the same ops in the same cycles (``fast/20-scatter.patch``).
+     - workload run at 16.0 cycles a hit with the same event period; the
+       enqueue +0.943 to +1.996 ns placed, the scatter class +0.418 ns
+       filled (run route-4)
+   * - S3
+     - ``cand_ready`` decides on the transfer edge whether the output skid's
+       130 registers load. One register seeing it would hand ``cand_data`` a
+       transfer a cycle late, and the fitter would take a word twice.
+     - serious
+     - ``cand_ready`` stays on the skid's enables. The skid registers stand
+       at the east pins (x = 1,818 to 1,902 um) and the pin's buffer tree
+       reaches them in the 2.14 ns inside budget.
+     - stalls run; ``cand_ready`` +0.533 ns placed and +0.344 ns filled (run
+       route-4), the port budget at sign-off
+   * - S4
+     - A memory test stage clocked behind the controller's gate would miss
+       the last ``group_active`` of zero and the last compare, so
+       ``bist_en`` would stay high and a fault in the last word tested would
+       escape ``bist_fail``.
+     - serious
+     - No stage was added. The memory test pins keep +0.329 ns with fill at
+       150 MHz without one (run measure-2) and +0.396 ns in the speed
+       grade (run route-4), so the controller, its gate and ``bist_done``
+       are those of the compact derivative. The netlist run with a stuck
+       bit in each group's last word, which the fix would need, was not
+       written.
+     - bist and bist_traffic runs, the memory test simulation on the final
+       netlist
+   * - S5
+     - From placement to the filled layout the compact lost 0.78 ns, so a
+       trial with +0.6 ns placed would end about 0.2 ns negative, and square
+       fill on Metal2 and Metal3 is under the kit's 35% minimum.
+     - serious
+     - Every routed trial was repaired on the solid fill's parasitics, and
+       judged at the global route first. Three classes stayed under
+       +0.8 ns placed (SRAM read +0.464, an axis vote queue +0.453,
+       ``cand_ready`` +0.533 ns) and lost less than that, ending at +0.197 ns
+       or more with fill.
+     - run route-4 (trials B0 to E2)
+   * - S6
+     - The read's spend beyond access is not mostly a late macro clock, and
+       one leaf can't align a macro with read registers along its pin edge.
+     - minor
+     - The read was traced first: the register stands beside its consumers,
+       up to 417 um from the pin, and the macro's read clock came 93 ps after
+       its register's (run measure-2). Each read port clock now hangs one
+       buffer up the tree (13 of 15 macros), inside the 0.543 ns kept: skew
+       0.418 ns, earliest pin a read clock.
+     - ``make path-trace`` and ``make clock-trace`` of the read (runs
+       measure-2 and route-4), the project's clock check
+   * - S7
+     - The half period on the test pins bounds the reset's paths through the
+       bypass, +0.646 ns at 3.75 ns in route-3.
+     - minor
+     - The locked budget stands. The class is watched: ``rst_n`` to the
+       accumulator banks' take registers keeps +0.346 ns under the flow's
+       constraints after the routed repair (run route-4).
+     - the routed repair's report and the margins report
+   * - S8
+     - ``u_center.u_skid.in_ready``, behind ``hit_ready``, kept 0.860 ns
+       with fill on the intake's state, about +0.026 ns at 150 MHz.
+     - minor
+     - The skid's pop and the ``hit_ready`` credit are decoded from a copy of
+       the intake's state (``skid_state``). Placement puts the copy beside
+       the state, not beside ``in_ready``. The worst path into ``in_ready``
+       is now from the control's state, +0.627 ns with fill.
+     - fill timing of run route-4
+
+The review also recomputed the speed grade's inside port budgets (3.34 ns
+for the hit inputs, 3.64 ns for ``hit_ready``, 2.44 ns for the candidate
+outputs and 2.14 ns for ``cand_ready``), its power scaled with the clock
+(about 61.3 mW before repair), the drop at the new power and the unchanged
+outline, and found them sound.
 
 Runs
 ----
