@@ -5,8 +5,8 @@ import random
 import geometry
 from ring_hough_model import (ANY_EVENTS, AXIS_TABLE, DRAIN, END_OF_EVENT, LENGTH_BASE, LOCUS_DATA,
                               LOCUS_WRITE, MEMORY_TEST, PEAK_THRESHOLD, RADIUS_WINDOW, RESERVED_WORD,
-                              RESET, TABLE_VALID, config_word, hit_word, pack_word, run,
-                              table_load_words)
+                              RESET, TABLE_VALID, axis_table_words, config_word, hit_word, pack_word,
+                              region_of, run, table_load_words)
 
 SEND = 0
 IDLE = 1
@@ -61,10 +61,10 @@ class Case:
     def window(self, edge):
         self.commands.append((WINDOW, edge))
 
-    def write(self, directory, saturation_flag=False):
+    def write(self, directory, saturation_flag=False, options=None):
         self.drain()
         expected, block = run(self.stream, saturation_flag)
-        header = HEADER % (" --saturation-flag" if saturation_flag else "")
+        header = HEADER % (options if options is not None else " --saturation-flag" if saturation_flag else "")
         with open(os.path.join(directory, self.name + ".stim"), "w") as stim:
             stim.write(header)
             for command, argument in self.commands:
@@ -530,6 +530,35 @@ def bist_case():
     return case
 
 
+def axis_forwarding_events(case):
+    center = (32, 32)
+    case.send(table_load_words(table_with({region_of(*center): {0: [(0, 0)]}})))
+    case.send([setting(PEAK_THRESHOLD, 10), setting(LENGTH_BASE, 40), config_word(TABLE_VALID, 0, 1)])
+
+    # Eight hits on the center make it the only candidate, and the axis stage skips them. From the center, a
+    # heavy hit (L = 16) votes with ratios 1 to 3 only, in four lengths in every bank, so it puts twelve
+    # operations into each bank queue in four cycles. A light hit (L = 48) votes with ratio 0 only, into one
+    # bank. The queues fill on two heavy hits, so the six light operations behind them issue back to back.
+    seeds = repeat(center, 8)
+    heavy, light = (32, 30), (32, 24)
+    for bank in range(4):
+        # light operations that each follow the last write to their word, then pairs of two lengths (2 and 3)
+        # whose operations each follow the older write
+        for split in (False, True):
+            table = []
+            for ratio in range(4):
+                for step in range(16):
+                    orientation = -step & 15
+                    if ratio > 0:
+                        table.append(24 + 4 * (ratio + (step & 3)))
+                    elif orientation >> 2 != bank:
+                        table.append(200)
+                    else:
+                        table.append(4 * (orientation >> 1 & 1) if split else 0)
+            case.send(axis_table_words(table))
+            case.event(seeds + (repeat(heavy, 2) + repeat(light, 6)) * 8)
+
+
 CASES = (workload_case, forwarding_case, saturation_case, peaks_case, sizes_case, config_case,
          stalls_case, reset_case, bist_case)
 
@@ -539,12 +568,18 @@ def main():
     parser.add_argument("directory", nargs="?", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--saturation-flag", action="store_true",
                         help="drive bit 63 as the metal-only change does, and add its events to the saturation case")
+    parser.add_argument("--speed-grade", action="store_true",
+                        help="add the speed grade's accumulator forwarding events to the forwarding case")
     arguments = parser.parse_args()
     for build in CASES:
         case = build()
+        options = None
         if arguments.saturation_flag and case.name == "saturation":
             saturation_flag_events(case)
-        case.write(arguments.directory, arguments.saturation_flag)
+        if arguments.speed_grade and case.name == "forwarding":
+            axis_forwarding_events(case)
+            options = (" --saturation-flag" if arguments.saturation_flag else "") + " --speed-grade"
+        case.write(arguments.directory, arguments.saturation_flag, options)
 
 
 if __name__ == "__main__":
