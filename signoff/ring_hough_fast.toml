@@ -147,7 +147,7 @@ needs = ["build/ring_hough_fast/cts/ring_hough.def"]
 [[fault]]
 name = "ir_drop_tripled"
 build = "python3 tests/faults/damage_report.py raise-drop build/ring_hough_fast/ir_drop/ir_drop.rpt VDD 3 --supply 1.2"
-command = "python3 scripts/ir_drop.py --report build/ring_hough_fast/ir_drop/ir_drop.rpt --power-mw 54.493 --scale 1.25 --limit-pct 2.0 --supply 1.2"
+command = "python3 scripts/ir_drop.py --report build/ring_hough_fast/ir_drop/ir_drop.rpt --power-mw 63.191 --scale 1.25 --limit-pct 2.0 --supply 1.2"
 says = "FAIL VDD:"
 needs = ["build/ring_hough_fast/ir_drop/VDD.voltage.csv", "build/ring_hough_fast/ir_drop/VSS.voltage.csv"]
 
