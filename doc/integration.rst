@@ -409,3 +409,49 @@ What differs from release 1.1:
   models committed in ``views/compact/``; the block's views do not fit it
 
 The area attribute of the derivative's Liberty cells is its die area, 2,854,937 um2.
+
+Speed grade
+-----------
+
+``ring_hough_fast`` is the compact derivative closed at 150 MHz, for a faster
+bin of the next revision. Its outline, macro arrangement, pins, grid, feed
+points, modes and hand-off views are those of the compact derivative above,
+and so is its function at the ports. Only the candidate words of an event come
+later (see the interface document, section Speed grade). It is built by ``make
+VARIANT=fast`` targets in ``build/ring_hough_fast/`` from its own copy of the
+sources (``make fast-rtl``: the compact derivative's sources with the patches
+of ``fast/``) and signed off by ``signoff/ring_hough_fast.toml``, with the
+constraints ``constraints/ring_hough_fast_func.sdc`` in ``func`` and the
+block's 40 ns files in the test modes. Its views are written by ``make
+VARIANT=fast views`` into ``build/ring_hough_fast/views/``, with the abstract
+and the three timing models committed in ``views/fast/``, and its TopMetal2
+fill is the cell ``ring_hough_fast_fill_TopMetal2``.
+
+Each macro's read port clock (``A_CLK``) is taken from one tree buffer before
+the leaf that drives the macro's other clock pins, so that the SRAM reads start
+at the early side of the register window. The clock reaches every register
+and macro clock pin as below (the project's clock check, run route-4, trial
+E1), and the largest slew at a register at the typical corner is 65.1 ps.
+
+======  ====================  ========
+Corner  Insertion delay       Skew
+======  ====================  ========
+slow    1.625 to 2.043 ns     0.418 ns
+typ     1.028 to 1.308 ns     0.280 ns
+fast    0.699 to 0.892 ns     0.193 ns
+======  ====================  ========
+
+The earliest pin is a read port clock and the latest a memory test clock. At
+150 MHz the speed grade keeps +0.249 ns of setup slack at the slow corner and
++0.069 ns of hold slack at the fast corner by sign-off, +0.197 ns of setup
+with its fill floating, and draws 63.19 mW on the workload (run route-4).
+
+What differs from the compact derivative:
+
+- ``func`` at 6.666 ns, with the test pins and ``rst_n`` at 3.333 ns
+- the vote banks, the peak readout, the argmax and the scatter re-timed in
+  RTL (``fast/10-loop.patch`` and ``fast/20-scatter.patch``), 39,999 cells
+  with 8,501 flip-flops at placement
+- the read port clocks one tree buffer early
+- the macro rows and their 50 um margins keep more of Metal3 and Metal5 for
+  global routing

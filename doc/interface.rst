@@ -264,3 +264,14 @@ numbers restart at 0 and the first event is flagged ``partial``, as after a
 reset. A ``bist_start`` that rises while a test runs is ignored. The synchronizer
 reads 0 during reset, so a ``bist_start`` held high through a reset starts a
 new test once the reset ends.
+
+Speed grade
+-----------
+
+The speed grade ``ring_hough_fast`` runs ``clk`` at up to 150 MHz. Its ports,
+words, registers, events, reset and memory test are those above. Only the
+candidate words of an event come later: the peak readout takes one cycle
+more, and one more for each window with a bin over the threshold while five
+words are in flight, and the axis search of each candidate ends two cycles later.
+The valid/ready protocol of the candidate stream absorbs this, and the hit
+stream is accepted on exactly the same cycles as before.

@@ -854,6 +854,61 @@ extraction with sign-off's corner scaling, so they differ from sign-off's by a
 few tens of ps. The worst path of all is the read of accumulator bank 3's
 SRAM into its read register.
 
+Speed grade
+===========
+
+The speed grade ``ring_hough_fast`` is the compact derivative, with its clock
+gates and on its outline, closed at 150 MHz (a 6.666 ns period in ``func``).
+The ports, their function and protocol, the pin order, the grid and feed
+points, the modes and every other target are the compact derivative's. The
+outside delays of both streams are absolute, because the wires outside do not
+scale with the clock, and the test pins and ``rst_n`` keep half a period.
+
+=============================  ========  ===========
+Port                           Outside   Inside
+=============================  ========  ===========
+``hit_valid``, ``hit_data``    2.8 ns    3.34 ns
+``hit_ready``                  2.8 ns    3.64 ns
+``cand_valid``, ``cand_data``  4.0 ns    2.44 ns
+``cand_ready``                 4.0 ns    2.14 ns
+test pins and ``rst_n``        3.333 ns  half a period
+=============================  ========  ===========
+
+The SRAM read limits the period. The slowest access leaves
+6.666 - 1.05 x 5.39 - 0.23 - 0.3 = 0.48 ns for the wire to the read register
+and for the macro clock's lag behind the register's, and a flip-flop endpoint
+gets 6.666 - 0.23 - 0.6 - 0.3 = 5.54 ns less the derate. Each macro's read
+port clock is therefore taken from one tree buffer before its leaf, so that
+it comes at the early side of the registers' window (useful skew inside the
+0.543 ns of skew kept), and the loop, its take, the argmax and the scatter's
+enqueue are re-timed in the speed grade's own RTL patches.
+
+============================================  ================================================
+Change                                        Latency
+============================================  ================================================
+vote bank adds from registered words, take    none in the center stage; the take word reaches
+registered at the bank                        the peak finder and the argmax a cycle later
+clamp registered at the bank                  the saturation flag reaches its part register
+                                              one edge later and is read as before
+argmax compare tree, one more stage           the axis search of a candidate ends two cycles
+                                              later, with the take register's cycle
+peak readout                                  one cycle, and one more for each window with a
+                                              bin over the threshold while five words are in
+                                              flight
+scatter level as a thermometer code           none
+copy of the intake state for ``hit_ready``    none
+============================================  ================================================
+
+The center stage keeps 16.0 cycles a hit on the overlap workload. On that
+workload the event period grows from 3,611.55 to 3,612.82 cycles and the time
+from the end-of-event word to the first candidate word from 2,185.55 to
+2,188.82 cycles (run loop-1). Nothing else is seen at the ports.
+
+Power rises with the clock. At 150 MHz the speed grade draws 63.19 mW on the
+overlap workload at the typical corner (run route-4, trial E1), against the
+next revision's energy a cycle, 57.8 x 150 / 133.33 = 65.0 mW. Its drop limits
+stay 2% at 1.25 times that power and 1.6% at it.
+
 Sizes and margins
 =================
 

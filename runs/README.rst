@@ -57,7 +57,10 @@ clock-4              8b79bac  compact's gated tree   +0.387  0       +0.091  0  
 signoff-11           19b9562  sign-off, three PASS   +0.579  0       +0.100  0         0      936,464
 signoff-11 compact   19b9562  sign-off, PASS         +0.387  0       +0.091  0         0      871,787
 release-6            19b9562  release, three PASS    +0.579  0       +0.100  0         0      936,464
+measure-2            6b44bcb  compact at 150 MHz     -0.122  -0.35   +0.056  0         --     778,180
 loop-1               1259043  placement, 150 MHz     +0.525  0       --      --        --     --
+forwarding-1         95db526  bench, speed grade     --      --      --      --        --     --
+route-4              5fb37dd  speed grade, 8 trials  +0.229  0       +0.062  0         --     842,215
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -112,3 +115,11 @@ their trees; the slacks of both rows are sign-off's timing check on the
 trial kept, run on its own build.
 signoff-11 and release-6 are release 1.4; the block's rows equal
 signoff-10's, since its layout is unchanged.
+
+measure-2 times the compact derivative of release 1.4 at 150 MHz by path
+class, placed and with its fill, before the speed grade's RTL changes; its
+row gives the project's timing of the ECO stage without fill. loop-1 gives
+the placed effect of the speed grade's loop, take and argmax patch,
+forwarding-1 the bench case that makes the accumulator banks forward, and
+route-4 the speed grade's layout trials, its row the trial kept (E1) at the
+ECO stage, with the placed cell area.
