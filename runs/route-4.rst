@@ -101,3 +101,13 @@ The earliest clock pin is now histogram bank 7's read clock and the latest
 bank 3's memory test clock, 0.418 ns apart at the slow corner, inside the
 0.543 ns kept. Hold keeps +0.062 ns at the fast corner with the fill floating
 in the test modes and +0.077 ns in ``func``.
+
+Sign-off's parasitics, slack, clocks, electrical and power groups ran on E1's
+build (``signoff run signoff/ring_hough_fast.toml --only
+parasitics,slack,clocks,electrical,power``, its own output folder), all
+passing::
+
+    figures: power_mw=63.191 period_ns=6.666 setup_slack_ns=0.2491 hold_slack_ns=0.068921
+
+Its own clock skew over the registers is 0.369 ns and its typical clock slew
+60.6 ps.
