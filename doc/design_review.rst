@@ -664,7 +664,9 @@ and that voting hits are accepted at least 64 / ``VOTE_LANES`` cycles apart.
      - testbench
      - votes to the two bins of one word issued one and two cycles apart, a
        point with its mirror image in one word, and a locus that fills one
-       bank queue and holds the lanes
+       bank queue and holds the lanes; in the speed grade's copy also votes
+       that make every accumulator bank forward from its last and its older
+       write (run forwarding-1)
    * - saturation
      - testbench
      - bins driven past 255 by single and merged votes, and the clamp report

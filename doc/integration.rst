@@ -430,8 +430,9 @@ fill is the cell ``ring_hough_fast_fill_TopMetal2``.
 Each macro's read port clock (``A_CLK``) is taken from one tree buffer before
 the leaf that drives the macro's other clock pins, so that the SRAM reads start
 at the early side of the register window. The clock reaches every register
-and macro clock pin as below (the project's clock check, run route-4, trial
-E1), and the largest slew at a register at the typical corner is 65.1 ps.
+and macro clock pin as below (the project's clock check in run signoff-12,
+on the layout of trial E1 of run route-4), and the largest slew at a register
+at the typical corner is 65.1 ps.
 
 ======  ====================  ========
 Corner  Insertion delay       Skew
@@ -444,7 +445,9 @@ fast    0.699 to 0.892 ns     0.193 ns
 The earliest pin is a read port clock and the latest a memory test clock. At
 150 MHz the speed grade keeps +0.249 ns of setup slack at the slow corner and
 +0.069 ns of hold slack at the fast corner by sign-off, +0.197 ns of setup
-with its fill floating, and draws 63.19 mW on the workload (run route-4).
+with its fill floating, and draws 63.19 mW on the workload (run signoff-12).
+Its static drop from the five feed points is 1.14% (VDD) at 1.25 times that
+power, against 2% per rail.
 
 What differs from the compact derivative:
 

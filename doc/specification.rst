@@ -905,9 +905,11 @@ from the end-of-event word to the first candidate word from 2,185.55 to
 2,188.82 cycles (run loop-1). Nothing else is seen at the ports.
 
 Power rises with the clock. At 150 MHz the speed grade draws 63.19 mW on the
-overlap workload at the typical corner (run route-4, trial E1), against the
+overlap workload at the typical corner (run signoff-12), against the
 next revision's energy a cycle, 57.8 x 150 / 133.33 = 65.0 mW. Its drop limits
-stay 2% at 1.25 times that power and 1.6% at it.
+stay 2% at 1.25 times that power and 1.6% at it. The project's analysis at
+1.25 x 63.19 = 79.0 mW gives 1.14% on VDD, on the compact derivative's grid
+and feed points.
 
 Sizes and margins
 =================

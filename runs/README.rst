@@ -61,6 +61,9 @@ measure-2            6b44bcb  compact at 150 MHz     -0.122  -0.35   +0.056  0  
 loop-1               1259043  placement, 150 MHz     +0.525  0       --      --        --     --
 forwarding-1         95db526  bench, speed grade     --      --      --      --        --     --
 route-4              5fb37dd  speed grade, 8 trials  +0.229  0       +0.062  0         --     842,215
+signoff-12           068a666  sign-off, four PASS    +0.579  0       +0.100  0         0      936,464
+signoff-12 fast      068a666  sign-off, PASS         +0.249  0       +0.069  0         0      942,633
+release-7            068a666  release, four PASS     +0.579  0       +0.100  0         0      936,464
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -123,3 +126,6 @@ the placed effect of the speed grade's loop, take and argmax patch,
 forwarding-1 the bench case that makes the accumulator banks forward, and
 route-4 the speed grade's layout trials, its row the trial kept (E1) at the
 ECO stage, with the placed cell area.
+signoff-12 and release-7 are release 1.5; the block's and the compact
+derivative's rows equal signoff-11's, since their layouts are unchanged, and
+the speed grade's row is its own.

@@ -59,3 +59,23 @@ ring_hough_compact,setup_slack_ns,0.386676
 ring_hough_compact,synth_cells,29590
 ring_hough_compact,timed_endpoints,78787
 ring_hough_compact,wire_length_um,2.59643e+06
+ring_hough_fast,bench_axis_cycles,2188.82
+ring_hough_fast,bench_center_cycles_per_hit,16
+ring_hough_fast,bench_event_period_cycles,3612.82
+ring_hough_fast,bench_vote_lanes,4
+ring_hough_fast,bench_window_end_ns,264374
+ring_hough_fast,bench_window_start_ns,78618.8
+ring_hough_fast,cell_area_um2,942633
+ring_hough_fast,center_stage_load,1
+ring_hough_fast,core_area_um2,2.80328e+06
+ring_hough_fast,die_area_um2,2.85494e+06
+ring_hough_fast,excepted_endpoints,34016
+ring_hough_fast,exceptions,12
+ring_hough_fast,hold_slack_ns,0.068921
+ring_hough_fast,max_delays_ns,23.333
+ring_hough_fast,period_ns,6.666
+ring_hough_fast,power_mw,63.1906
+ring_hough_fast,setup_slack_ns,0.2491
+ring_hough_fast,synth_cells,33181
+ring_hough_fast,timed_endpoints,83503
+ring_hough_fast,wire_length_um,2.84499e+06
