@@ -11,6 +11,7 @@ module rh_center_stage #(
   input  logic             hit_valid,
   input  logic [31:0]      hit_data,
   output logic             hit_ready,
+  output logic             port_empty,
   output logic             replay_write,
   output logic             replay_buffer,
   output logic [7:0]       replay_addr,
@@ -91,6 +92,9 @@ module rh_center_stage #(
     .spare_data  (spare_data),
     .out_ready   (pop)
   );
+
+  // the buffer holds no word and takes none
+  assign port_empty = ~hit_ready & ~head_valid & ~spare_valid;
 
   rh_intake u_intake (
     .clk           (clk),

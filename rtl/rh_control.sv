@@ -3,6 +3,7 @@ module rh_control (
   input  logic rst_n,
   input  logic bist_request,
   input  logic output_between,
+  input  logic port_empty,
   input  logic mbist_busy,
   input  logic mbist_fail,
   output logic intake_stop,
@@ -28,6 +29,8 @@ module rh_control (
   assign request_edge = bist_request & !request_last;
 
   // stages stop from the request on, and flush through start and test
+  // the flush waits until the hit port's buffer is empty and hit_ready is low, so that every word
+  // taken before hit_ready fell has left the buffer and every configuration word among them was written
   assign intake_stop = (state != IDLE);
   assign hold_output = (state != IDLE);
   assign flush       = state[1];
@@ -57,7 +60,7 @@ module rh_control (
           end
         end
         WAIT_OUTPUT: begin
-          if (output_between) begin
+          if (output_between & port_empty) begin
             state <= START;
           end
         end

@@ -27,6 +27,7 @@ module ring_hough #(
   logic               intake_stop;
   logic               hold_output;
   logic               output_between;
+  logic               port_empty;
   logic               mbist_start;
   logic               mbist_busy;
   logic [14:0]        fail_map;
@@ -71,6 +72,7 @@ module ring_hough #(
     .rst_n          (rst_sync_n),
     .bist_request   (bist_request),
     .output_between (output_between),
+    .port_empty     (port_empty),
     .mbist_busy     (mbist_busy),
     .mbist_fail     (|fail_map),
     .intake_stop    (intake_stop),
@@ -111,6 +113,7 @@ module ring_hough #(
     .hit_valid       (hit_valid),
     .hit_data        (hit_data),
     .hit_ready       (hit_ready),
+    .port_empty      (port_empty),
     .replay_write    (replay_write),
     .replay_buffer   (replay_buffer),
     .replay_addr     (replay_addr),

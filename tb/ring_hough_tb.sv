@@ -1310,6 +1310,39 @@ module ring_hough_tb;
       fail_check($sformatf("memory test through a reset in test_mode done %0d edges after rst_n rose, expected %0d",
                            last_bist_edges, test_edges));
     send_tail_event(2);
+
+    // configuration words taken before hit_ready falls keep their values through the test
+    // a threshold word waits behind a LOCUS_WRITE while the request arrives, or comes in a stream on the last edges
+    for (int offset = 0; offset < 5; offset++) begin
+      load_table_zero();
+      send_word(config_word(REG_THRESHOLD, 8'd0, 16'd40));
+      wait_drain();
+      rises = bist_rise_count;
+      words = hit_taken_count;
+      fork
+        begin
+          if (offset < 3) begin
+            send_word(hit_word(5, 5));
+            send_word(config_word(REG_LOCUS_WRITE, 8'd0, 16'h0000));
+          end else begin
+            for (int i = 0; i < 4; i++) send_word({2'b11, 30'd0});
+            for (int i = 0; i < 6 - offset; i++) send_word(config_word(REG_THRESHOLD, 8'd0, 16'd40));
+          end
+          send_word(config_word(REG_THRESHOLD, 8'd0, 16'd100));
+          for (int i = 0; i < 6; i++) send_word({2'b11, 30'd0});
+        end
+        begin
+          while (hit_taken_count == words) @(negedge clk);
+          repeat ((offset < 3) ? 14 + offset : 3) @(negedge clk);
+          pulse_bist();
+        end
+      join
+      wait_bist_done(rises);
+      load_table_zero();
+      send_word(hit_word(30, 30));
+      send_word(end_word());
+      wait_drain();
+    end
   endtask
 
   // run selection
