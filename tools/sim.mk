@@ -73,3 +73,19 @@ $(SIM_RUN_DIR)/bist_fault.svh: sim-netlist
 
 bist-sim: $(SIM_RUN_DIR)/bist_fault.svh
 	$(call run_netlist_sim,bist,bist_tb,-I $(SIM_RUN_DIR) tests/netlist/bist_tb.sv)
+
+# edge counts at the ports on the RTL of the build (reset, memory test request, test length); the speed grade
+# expects its own counts
+PORT_EDGES_DIR = $(SIM_DIR)/port_edges
+PORT_EDGES_ARGS = $(if $(filter fast,$(VARIANT)),+speed_grade)
+
+.PHONY: port-edges
+port-edges: $(SOURCE_STAMP) FORCE
+	@mkdir -p $(PORT_EDGES_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) tests/rtl/port_edges_tb.sv > $(PORT_EDGES_DIR)/files.f
+	@timeout $(SIM_TIMEOUT) $(SIMULATOR) sim $(SIM_OPTIONS) -f $(PORT_EDGES_DIR)/files.f --top port_edges_tb \
+	  $(PORT_EDGES_ARGS) > $(PORT_EDGES_DIR)/sim.log 2>&1; \
+	  status=$$?; \
+	  grep -h 'edge\|rror' $(PORT_EDGES_DIR)/sim.log; \
+	  echo "port-edges: exit $$status, log $(PORT_EDGES_DIR)/sim.log"; \
+	  [ $$status -eq 0 ] && grep -q '^PASS' $(PORT_EDGES_DIR)/sim.log
