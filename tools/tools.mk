@@ -32,7 +32,8 @@ EQUIVALENCE_HINTS = $(if $(SYNTH_CLOCK_GATE),hints,stages)
 
 # The checker refuses a path through a symbolic link and inputs in its working folder,
 # so it runs in the real folder $(2) with everything it reads in $(2)/inputs.
-# $(1) is the DEF, $(2) the folder.
+# $(1) is the DEF, $(2) the folder, $(3) the RTL (the design's by default) and $(4) the synthesis folder
+# whose stages or hints guide the check (that of the design's RTL by default).
 define run_equivalence
 rm -rf $(2)
 mkdir -p $(2)/inputs
@@ -40,8 +41,8 @@ INPUT_DEF=$(1) OUTPUT_NETLIST=$(2)/$(DESIGN_NAME).v \
   $(run_layout) -log $(2)/netlist.log flow/write_netlist.tcl > /dev/null || { tail -20 $(2)/netlist.log; exit 1; }
 $(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
   $(addprefix --remove-port ,$(EQUIVALENCE_SCAN_OUTPUTS)) --findings $(2)/reference.findings \
-  -o $(2)/inputs/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
-cp -r $(dir $(NETLIST))$(EQUIVALENCE_HINTS) $(2)/inputs/stages
+  -o $(2)/inputs/reference.v $(or $(3),$(RTL_FILES)) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+cp -r $(or $(4),$(dir $(NETLIST)))$(EQUIVALENCE_HINTS) $(2)/inputs/stages
 python3 tools/equivalence_job.py --design design.json --netlist $(2)/$(DESIGN_NAME).v --folder $(2) \
   --constants "$(EQUIVALENCE_CONSTANTS)" --scan-outputs "$(EQUIVALENCE_SCAN_OUTPUTS)" --scan-data "$(EQUIVALENCE_SCAN_DATA)" \
   --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) --liberty $(SLOW_LIB_FILES) $(EQUIVALENCE_OPTIONS)
