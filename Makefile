@@ -20,6 +20,12 @@ endif
 export RTL_FILES
 
 NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
+# The layouts were laid out before the memory test request repair (repair/): they start from a synthesis of
+# the sources with the repair taken back, and the ECO stage adds the repair's cells.
+REPAIR_PATCHES = $(sort $(wildcard repair/*.patch))
+LAYOUT_SOURCE = $(BUILD)/layout_src
+LAYOUT_RTL_FILES = $(addprefix $(LAYOUT_SOURCE)/rtl/,$(notdir $(RTL_FILES)))
+LAYOUT_NETLIST = $(BUILD)/layout_synth/$(DESIGN_NAME).v
 FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME).def
 GLOBAL_PLACE_DEF = $(BUILD)/global_place/$(DESIGN_NAME).def
 PLACE_DEF = $(BUILD)/place/$(DESIGN_NAME).def
@@ -53,12 +59,34 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 	NETLIST=$@ REPORT_DIR=$(@D) LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	  $(run_synthesis) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
+# the sources as laid out: a copy with the repair's patches taken back, in reverse name order, with no fuzz
+$(LAYOUT_SOURCE)/inputs.sha: $(SOURCE_STAMP) FORCE
+	$(call stamp,$(RTL_FILES) $(REPAIR_PATCHES))
+
+$(LAYOUT_SOURCE)/src.done: $(LAYOUT_SOURCE)/inputs.sha
+	rm -rf $@ $(LAYOUT_SOURCE)/rtl
+	mkdir -p $(LAYOUT_SOURCE)/rtl
+	@cp $(RTL_FILES) $(LAYOUT_SOURCE)/rtl/
+	@for file in $(shell printf '%s\n' $(REPAIR_PATCHES) | sort -r); do \
+	  echo "taking back $$file"; \
+	  patch -R -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(LAYOUT_SOURCE) -i $(CURDIR)/$$file \
+	    || { echo "FAIL: $$file does not come off"; exit 1; }; \
+	done
+	@touch $@
+
+$(BUILD)/layout_synth/inputs.sha: $(LAYOUT_SOURCE)/src.done FORCE
+	$(call stamp,$(DESIGN_JSON) $(LAYOUT_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SETTINGS_FILES))
+
+$(LAYOUT_NETLIST): $(BUILD)/layout_synth/inputs.sha
+	NETLIST=$@ REPORT_DIR=$(@D) LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_SDC=$(FUNC_SDC) RTL_FILES="$(LAYOUT_RTL_FILES)" \
+	  $(run_synthesis) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
 # floorplan: die, macros, blockages, pins, scan flops and power grid
-$(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl)
+$(BUILD)/floorplan/inputs.sha: $(LAYOUT_NETLIST) FORCE
+	$(call stamp,$(LAYOUT_NETLIST) $(FLOW_SDC) $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl)
 
 $(FLOORPLAN_DEF): $(BUILD)/floorplan/inputs.sha
-	NETLIST=$(NETLIST) OUTPUT_DEF=$@ REPORT_DIR=$(@D) \
+	NETLIST=$(LAYOUT_NETLIST) OUTPUT_DEF=$@ REPORT_DIR=$(@D) \
 	  $(run_layout) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(@D)/floorplan.log; exit 1; }
 
 # global placement
@@ -98,7 +126,7 @@ $(PLACED_IMAGE): $(PLACE_DEF) flow/image.tcl
 	INPUT_DEF=$(PLACE_DEF) IMAGE=$@ $(run_viewer) -log $(BUILD)/place/image.log flow/image.tcl > /dev/null
 
 # CI: synthesis through global placement, held to the constraints, the grid and the floorplan
-ci-flow: $(GLOBAL_PLACE_DEF)
+ci-flow: $(GLOBAL_PLACE_DEF) $(NETLIST)
 	for sdc in $(FLOW_SDC) $(MODE_SDCS); do \
 	  log=$(BUILD)/global_place/check_$$(basename $$sdc .sdc).log; \
 	  INPUT_DEF=$(GLOBAL_PLACE_DEF) SDC=$$sdc $(run_layout) -log $$log flow/check_design.tcl > /dev/null \
@@ -112,9 +140,9 @@ ci-flow: $(GLOBAL_PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(SETTINGS_FILES) $(FLOORPLAN_CHECK_OPTIONS) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
-# CI: the netlist of global placement proved equal to the RTL
+# CI: the netlist of global placement proved equal to the RTL it was laid out from
 ci-equivalence: $(GLOBAL_PLACE_DEF)
-	$(call run_equivalence,$(GLOBAL_PLACE_DEF),$(BUILD)/equivalence)
+	$(call run_equivalence,$(GLOBAL_PLACE_DEF),$(BUILD)/equivalence,$(LAYOUT_RTL_FILES),$(dir $(LAYOUT_NETLIST)))
 
 check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --settings $(SETTINGS_FILES) $(FLOORPLAN_CHECK_OPTIONS) \
@@ -311,7 +339,7 @@ $(FINAL_NETLIST): $(FINAL_DEF)
 
 # a layout's netlist proved equal to its RTL
 .PHONY: equivalence
-equivalence: $(ECO_DEF)
+equivalence: $(ECO_DEF) $(NETLIST)
 	$(call run_equivalence,$(ECO_DEF),$(BUILD)/equivalence_eco)
 
 # timing repair on the extracted routed design, with the changed nets routed again
@@ -358,7 +386,7 @@ $(ECO_FILL_DIR)/floating_slow.spef $(ECO_FILL_DIR)/floating_fast.spef &: $(ECO_F
 $(BUILD)/eco/inputs.sha: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/eco/inputs.sha: $(FINAL_DEF) $(ECO_REPAIR_INPUTS) FORCE
 	$(call stamp,$(FINAL_DEF) $(ECO_REPAIR_INPUTS) $(GLOBAL_ROUTE_GUIDE) $(FLOW_SDC) $(LAYOUT_SCRIPTS) $(CORNER_SCRIPTS) \
-	  flow/sram_hold.tcl flow/extract.tcl flow/eco.tcl)
+	  flow/sram_hold.tcl flow/extract.tcl flow/eco.tcl flow/request_repair.tcl)
 
 $(ECO_DEF): private THREADS = $(ROUTE_THREADS)
 $(ECO_DEF): $(BUILD)/eco/inputs.sha
@@ -461,7 +489,7 @@ signoff-compact: $(PATCHED_STAMP)
 signoff-fast: $(FAST_STAMP)
 	$(MAKE) --no-print-directory VARIANT=fast signoff-layout
 
-signoff-layout: $(FINAL_GDS) $(IR_DROP_REPORT) $(VARIANT_VIEWS)
+signoff-layout: $(NETLIST) $(FINAL_GDS) $(IR_DROP_REPORT) $(VARIANT_VIEWS)
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST_STAGE=eco || status=1; \

@@ -60,6 +60,9 @@ foreach net [$block getNets] {
   }
 }
 
+# the memory test request repair, whose cells are legalized and whose nets are routed with the repairs below
+source flow/request_repair.tcl
+
 # slew, load, setup and hold on the extracted wires; repaired nets are timed by estimate until extracted again
 global_route -start_incremental
 repair_design -slew_margin $env(ECO_SLEW_MARGIN) -cap_margin $env(ECO_CAP_MARGIN)
