@@ -64,6 +64,7 @@ route-4              5fb37dd  speed grade, 8 trials  +0.229  0       +0.062  0  
 signoff-12           068a666  sign-off, four PASS    +0.579  0       +0.100  0         0      936,464
 signoff-12 fast      068a666  sign-off, PASS         +0.249  0       +0.069  0         0      942,633
 release-7            068a666  release, four PASS     +0.579  0       +0.100  0         0      936,464
+edges-1              e953a42  bench, port edges      --      --      --      --        --     --
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -129,3 +130,6 @@ ECO stage, with the placed cell area.
 signoff-12 and release-7 are release 1.5; the block's and the compact
 derivative's rows equal signoff-11's, since their layouts are unchanged, and
 the speed grade's row is its own.
+
+edges-1 counts the edges at the ports after reset, a memory test request
+and an empty event, on the RTL with the memory test request repair.
