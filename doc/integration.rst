@@ -88,7 +88,8 @@ Reset
 ``rst_n`` is asserted low asynchronously and may fall at any time. Its release
 is synchronized, so the block leaves reset on the second rising edge of
 ``clk`` after ``rst_n`` rises, and the clock must run for it. A clear sweep of
-256 cycles follows, and only then does ``hit_ready`` rise. The concentrator
+256 cycles follows, and only then does ``hit_ready`` rise, on the 263rd rising
+edge of ``clk`` after ``rst_n`` rises (the 264th on the speed grade). The concentrator
 may hold a word valid throughout, and the word is taken once ``hit_ready``
 rises.
 
@@ -114,8 +115,9 @@ order:
 
 Settings sent between two events govern the next event, and those sent in
 mid-event govern the event after it. They may therefore be sent before the
-table as well. Hits sent before TABLE_VALID are accepted and counted but cast
-no vote, and their events carry the ``no_table`` flag. Part of the table can
+table as well. Hits sent before TABLE_VALID are accepted and counted and cast
+no center vote, but they vote in the axis stage like the event's other first
+256 hits, and their events carry the ``no_table`` flag. Part of the table can
 be reloaded while it is valid, and each hit votes with the table as the stream
 order gives it.
 
@@ -142,11 +144,14 @@ the memory test's fail map is.
 Memory test runs in functional mode on the core clock. The chip raises
 ``bist_start``, which is synchronized inside, and holds it high until the test
 has ended. On the request ``hit_ready`` falls and no new event starts on the
-candidate stream. If the fitter has taken some words of an event but not its
+candidate stream; configuration words taken before ``hit_ready`` falls take
+effect. If the fitter has taken some words of an event but not its
 last, the test waits until it has, so the fitter must keep taking words for
 the test to begin. The events in flight are then discarded and the March C-
-test runs on all 15 SRAMs, in about 7,700 cycles (58 us). ``bist_done`` is low
-from the start of the test and rises at its end, when ``bist_fail`` gives the
+test runs on all 15 SRAMs. With an idle hit port, ``bist_done`` rises on the
+7,696th rising edge of ``clk`` after ``bist_start`` rises (58 us; interface
+document, section Memory test; run edges-1). ``bist_done`` is low
+from the request until the test ends, and then ``bist_fail`` gives the
 result. Both hold until the next test or reset. The clear sweep follows,
 events are numbered from 0 again and the next event is flagged ``partial``.
 Memory test overwrites the table and clears the table-valid bit, so the table
@@ -416,8 +421,9 @@ Speed grade
 ``ring_hough_fast`` is the compact derivative closed at 150 MHz, for a faster
 bin of the next revision. Its outline, macro arrangement, pins, grid, feed
 points, modes and hand-off views are those of the compact derivative above,
-and so is its function at the ports. Only the candidate words of an event come
-later (see the interface document, section Speed grade). It is built by ``make
+and so is its function at the ports. The candidate words of an event come
+later, and the first word of the next event can be taken later (see the
+interface document, section Speed grade). It is built by ``make
 VARIANT=fast`` targets in ``build/ring_hough_fast/`` from its own copy of the
 sources (``make fast-rtl``: the compact derivative's sources with the patches
 of ``fast/``) and signed off by ``signoff/ring_hough_fast.toml``, with the

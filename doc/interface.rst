@@ -93,7 +93,8 @@ Registers
 ---------
 
 Every register is written by a configuration word and cannot be read back.
-Unknown register numbers are ignored.
+Unknown register numbers are ignored. Bits of index and data outside a
+register's fields are ignored.
 
 ========  ================  =========================  =======  =============  ============
 Number    Name              Fields                     Reset    Applies        Width
@@ -104,7 +105,7 @@ Number    Name              Fields                     Reset    Applies        W
 ``0x03``  LENGTH_BASE       data[7:0]                  0        next event     8
 ``0x04``  AXIS_TABLE        index[5:0] =               0        next event     64 x 8
                             {ratio[1:0], delta[3:0]},
-                            data[7:0]
+                            data[7:0], unsigned
 ``0x08``  LOCUS_DATA        index[1:0] selects the     0        holding        4 x 16
                             16-bit quarter, data       
 ``0x09``  LOCUS_WRITE       index = table address      --       in order       --
@@ -126,8 +127,9 @@ every hit accepted ahead of it has finished reading the table, and before any
 hit accepted after it reads the table, so each hit votes with the table as the
 stream order gives it. ``hit_ready`` stays low while the write waits.
 
-**Table valid.** Hits vote only while the table-valid bit is set. A hit
-accepted while the bit is clear is counted and replayed but casts no vote,
+**Table valid.** Hits cast center votes only while the table-valid bit is
+set. A hit accepted while the bit is clear is counted and casts no center
+vote, but it votes in the axis stage like the event's other first 256 hits,
 and its event's words carry the ``no_table`` flag. Every reset and every memory
 test clear the bit, because the table contents can't be trusted afterwards
 (memory test overwrites them, and a reset may have ended a test). TABLE_VALID
@@ -186,9 +188,11 @@ clamp. A byte whose increment is 0 never clamps, even at 255.
 Only the votes of the event's own hits count: the point and mirror votes of
 its hits in the center stage, and the votes of its hit and candidate pairs in
 the axis stage. Take operations never count, so the clear sweep, the peak
-finder's readout and the argmax's readout can't set the flag. A hit that casts
-no vote (accepted while the table was not valid, or beyond the 256th hit of
-the event in the axis stage) contributes no add.
+finder's readout and the argmax's readout can't set the flag. No add is
+counted for a center vote that was not cast (a hit accepted while the table
+was not valid) or, in the axis stage, for a hit beyond the 256th of the event.
+A hit accepted while the table was not valid votes in the axis stage like the
+other first 256 hits, and a clamp of its axis votes sets bit 63.
 
 The flag of an event collects the clamps of its center vote and of its axis
 vote, although the two stages work on different events at the same time.
@@ -233,8 +237,10 @@ Reset
 two-stage synchronizer, so the block leaves reset on the second rising edge of
 ``clk`` after ``rst_n`` rises. The SRAMs keep their contents, but the
 histogram and accumulator banks are cleared by the clear sweep (256 cycles),
-which follows every reset before ``hit_ready`` first rises. A word may be
-offered on the hit stream in any cycle; it is taken once ``hit_ready`` rises.
+which follows every reset before ``hit_ready`` first rises, on the 263rd
+rising edge of ``clk`` after ``rst_n`` rises (the 264th on the speed grade). A
+word may be offered on the hit stream in any cycle; it is taken once
+``hit_ready`` rises.
 
 Events in flight at a reset are lost, and no word of them is delivered after
 it. The concentrator need not be reset with the block, so the first event after
@@ -247,31 +253,49 @@ Memory test
 
 A rising edge of ``bist_start``, after its two-stage synchronizer, requests
 memory test. ``bist_start`` must stay high and then low for at least two
-cycles of ``clk`` each to be seen. When the request is taken, ``bist_done``
-and ``bist_fail`` fall and ``hit_ready`` falls on the next edge. If the fitter has been offered a word
-of an event whose last word it has not taken yet, the test waits until that
-last word has been taken, so the candidate stream never ends an event early.
-Then every event in flight is discarded, the output is emptied, and the
-March C- test runs on all 15 SRAMs through their test ports, one group after
-another: the eight histogram banks, the four accumulator banks, then the locus
-table and both replay buffers. ``bist_done`` rises when the test ends, and
-``bist_fail`` is then the OR of the fail map of the 15 SRAMs. Both hold until
-the next test or reset, which clears them to 0.
+cycles of ``clk`` each to be seen. The request is taken on the third rising
+edge of ``clk`` after ``bist_start`` rises: ``bist_done`` and ``bist_fail``
+fall on that edge, and ``hit_ready`` falls on the fourth. Every word taken up
+to then is processed: configuration words take effect, and hits and
+end-of-event words join the events that the test discards. If the fitter has
+been offered a word of an event whose last word it has not taken yet, the test
+waits until that last word has been taken, so the candidate stream never ends
+an event early. The test starts on the first edge from the fourth on that
+follows a cycle in which ``hit_ready`` is low, the hit port holds no word and
+no event is partly delivered. Then every event in flight is discarded, the
+output is emptied, and the March C- test runs on all 15 SRAMs through their
+test ports, one group after another: the eight histogram banks, the four
+accumulator banks, then the locus table and both replay buffers. ``bist_done``
+rises when the test ends, 7,691 edges after it starts, and ``bist_fail`` is
+then the OR of the fail map of the 15 SRAMs. Both hold until the next test or
+reset, which clears them to 0.
+
+With an idle hit port and no event partly delivered, ``bist_done`` rises on
+the 7,696th rising edge after ``bist_start`` rises, and on the 7,695th where
+``hit_ready`` was already low (during a readout, say). A word taken on the
+fourth edge makes it the 7,697th, and a word that waits in the port, such as a
+LOCUS_WRITE behind the table reads of earlier hits, delays the test until it
+has left. ``hit_ready`` rises on the 261st edge after the one on which
+``bist_done`` rises (the 262nd on the speed grade). The counts of this
+section and of section Reset are those of the port edge bench (run edges-1).
 
 The registers and the locus holding register keep their values through
 memory test. After the test the clear sweep runs, the table-valid bit is clear, event
 numbers restart at 0 and the first event is flagged ``partial``, as after a
-reset. A ``bist_start`` that rises while a test runs is ignored. The synchronizer
-reads 0 during reset, so a ``bist_start`` held high through a reset starts a
-new test once the reset ends.
+reset. A ``bist_start`` that rises from the request until ``bist_done`` rises
+is ignored, and one that rises in the clear sweep after a test starts a new
+test. The synchronizer reads 0 during reset, so a ``bist_start`` held high
+through a reset starts a new test once the reset ends.
 
 Speed grade
 -----------
 
 The speed grade ``ring_hough_fast`` runs ``clk`` at up to 150 MHz. Its ports,
-words, registers, events, reset and memory test are those above. Only the
+words, registers, events, reset and memory test are those above. The
 candidate words of an event come later: the peak readout takes one cycle
 more, and one more for each window with a bin over the threshold while five
 words are in flight, and the axis search of each candidate ends two cycles later.
-The valid/ready protocol of the candidate stream absorbs this, and the hit
-stream is accepted on exactly the same cycles as before.
+The first word of the next event can be taken later too, by the readout's
+extra cycles and, where the axis stage is the slower, by the argmax's. Words
+within an event are taken on the same cycles as before. The valid/ready
+protocol of both streams absorbs this.

@@ -36,8 +36,9 @@ interface document, section Registers.
 ``hit_ready`` is a credit computed one cycle ahead from the lanes' group
 counter. It lets the next hit in exactly when that hit's first table read will
 follow the last table read of the hit before it, so back-to-back hits leave
-the lanes no idle cycle and a hit is accepted at most once every
-64 / ``VOTE_LANES`` cycles. The credit is withheld while a LOCUS_WRITE waits
+the lanes no idle cycle and a hit that votes is accepted at most once every
+64 / ``VOTE_LANES`` cycles. Hit and end-of-event words are accepted at most
+every second cycle. The credit is withheld while a LOCUS_WRITE waits
 for earlier hits, while the scatter holds the lanes, during the clear sweep
 and from a memory test request on.
 
@@ -171,8 +172,12 @@ Peak finder
 
 When the event's last vote has been written, the peak finder reads word
 addresses 0 to 255 from all eight center banks at once, 16 bins of one row a
-cycle, with take operations that clear each word. The plane takes
-4,096 / 16 = 256 cycles. Two row buffers of 64 bins give the 3x3 window. The
+cycle, with take operations that clear each word. The readout takes
+4,096 / 16 = 256 cycles and one more for each possible maximum, because the
+maxima of a window enter the candidate list one a cycle. A possible maximum is
+a bin over the threshold that is not less than any of its four earlier
+neighbours and is greater than its right neighbour; a plane holds at most
+2,048. Two row buffers of 64 bins give the 3x3 window. The
 test for a local maximum and the list of at most eight candidates are those of
 section Algorithm. The candidates, the event's flags and hit count, and its
 working copy of the settings go to the axis stage as one event record. The
@@ -241,7 +246,9 @@ before it is replayed.
 The control unit sequences memory test. The synchronized rising edge of
 ``bist_start`` stops the intake at once and keeps the output from offering the
 first word of a new event. The control unit then waits until no event is
-partly delivered, and holds a flush that returns every stage to its
+partly delivered and the hit port's buffer is empty with ``hit_ready`` low, so
+that every configuration word taken before ``hit_ready`` fell has been
+written, and holds a flush that returns every stage to its
 post-reset state while the test runs. The configuration registers keep their
 values through the flush, apart from the table-valid bit. When the test ends
 the flush is released and the stages sweep their banks.
@@ -262,8 +269,10 @@ The test enable of a group changes only with a quiet cycle before and after,
 as the macro requires. Read data is registered at the macro and compared in
 the next cycle, and every mismatch sets the macro's bit in a 15-bit fail map
 held in flip-flops, which scan can read. Each group takes 2,560 cycles and
-three for settling and draining, so the whole test takes about
-3 x 2,563 = 7,689 cycles (58 us), followed by the 256-cycle sweep. The
+three for settling and draining, so the groups take 3 x 2,563 = 7,689
+cycles. With an idle hit port, ``bist_done`` rises on the 7,696th rising edge
+of ``clk`` after ``bist_start`` rises (58 us; interface document, section
+Memory test; run edges-1), and the 256-cycle sweep follows. The
 controller runs on its own gated clock.
 
 Algorithm
@@ -459,7 +468,12 @@ Throughput
 
 The overlap workload sends events of 200 hits back to back, each with four
 rings of about 40 hits and 40 hits of uniform noise, with the fitter always
-ready. The center stage then votes one event while the axis stage votes the
+ready. It runs with PEAK_THRESHOLD 20, RADIUS_WINDOW 40 to 62, LENGTH_BASE 32
+and the axis table of the ratios 1.0, 0.85, 0.7 and 0.55. Its rings and locus
+table follow the reference model's geometry (``model/geometry.py``): the
+semi-major axis grows with the distance from the plane's center, from 8.5
+pixels there to 13.5 at the corner regions, while the axis ratio falls from 1
+to 0.55 and the major axis points away from the center. The center stage then votes one event while the axis stage votes the
 one before. An event is in steady state when its first hit is accepted while
 the axis stage votes the event before it.
 
@@ -471,7 +485,7 @@ divided by their hits, is the figure, and the specification's limit is
 4. Since the credit spaces hits 64 / ``VOTE_LANES`` cycles apart, the figure
 is about 8 cycles a hit with 8 lanes plus the cycles that bank conflicts hold
 the lanes. Idle cycles between hits count. The drain of the bank queues after
-the end-of-event word, the 256-cycle readout and any wait for a free replay
+the end-of-event word, the readout and any wait for a free replay
 buffer fall outside the figure, because they come after the end-of-event word
 and before the next event's first hit. The workload run prints the figure as
 ``center_cycles_per_hit`` and the lane count as ``vote_lanes``.
@@ -902,7 +916,10 @@ copy of the intake state for ``hit_ready``    none
 The center stage keeps 16.0 cycles a hit on the overlap workload. On that
 workload the event period grows from 3,611.55 to 3,612.82 cycles and the time
 from the end-of-event word to the first candidate word from 2,185.55 to
-2,188.82 cycles (run loop-1). Nothing else is seen at the ports.
+2,188.82 cycles (run loop-1). The first word of the next event can also be
+taken later, by the readout's extra cycles and, where the axis stage is the
+slower, by the argmax's; words within an event are taken on the same cycles
+as before.
 
 Power rises with the clock. At 150 MHz the speed grade draws 63.19 mW on the
 overlap workload at the typical corner (run signoff-12), against the

@@ -153,8 +153,8 @@ command = "make bist-sim NETLIST_STAGE=eco THREADS=4"
 says = "FAIL: clean run: bist_fail is 1 after 7695 cycles, expected 0"
 needs = ["build/ring_hough/eco/ring_hough.def", "build/ring_hough/sim/eco/ring_hough.v"]
 
-# The frozen block misses setup at the slow corner with its fill, which make signoff reports, so the fill
-# check's fault plants a hold mistake and its command holds hold alone, which the frozen layout passes.
+# make signoff holds the frozen layout's setup and hold with its fill. This fault plants a hold mistake at the
+# fast corner into that report, and its command holds hold at both corners, which the frozen layout passes.
 [[fault]]
 name = "fill_hold_negative"
 build = "python3 tests/faults/damage_report.py fill-slack build/ring_hough/fill_timing/fill_timing.txt fast hold -0.020"
