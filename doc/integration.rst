@@ -157,6 +157,15 @@ events are numbered from 0 again and the next event is flagged ``partial``.
 Memory test overwrites the table and clears the table-valid bit, so the table
 must be loaded again and TABLE_VALID sent, as after reset.
 
+From release 1.6 the hand-off database, the compact derivative and the speed
+grade keep every configuration word that the hit port took before
+``hit_ready`` fell. Release 1.5 and earlier flushed a word taken on the edge
+after the request, or one waiting behind a LOCUS_WRITE, so a chip that
+carries them must send its settings again after each memory test. The repair
+was added to each layout after routing, with five cells beside the control
+unit (``repair/README.rst``); pins and outline are those of release 1.5, and
+the views are written anew from the repaired databases.
+
 Candidate word bit 63
 ---------------------
 

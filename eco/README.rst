@@ -4,7 +4,10 @@ Saturation flag change
 The metal-only change after RTL freeze drives bit 63 of every candidate word
 with the event's saturation flag, as the interface document specifies in its
 sections Candidate words and Saturation flag. The frozen RTL and scripts stay
-as they are, so that make still rebuilds the frozen database. The RTL change is
+as they are, so that make still rebuilds the frozen database. The frozen RTL
+carries the memory test request repair, which the frozen database takes in
+its ECO stage (``repair/README.rst``), and the change is built on that
+database. The RTL change is
 ``rtl.patch`` in this folder, which make applies to a copy of the sources. The
 copy, synthesized, is the reference netlist of the change, and the layout
 builds the same logic from spare cells.
