@@ -150,7 +150,7 @@ needs = ["build/ring_hough/eco/ring_hough.def", "build/ring_hough/sim/eco/ring_h
 name = "fail_bit_stuck"
 build = "python3 tests/faults/damage_netlist.py tie-pin build/ring_hough/sim/eco/ring_hough.v 'u_mbist.fail_map[3]' D 1"
 command = "make bist-sim NETLIST_STAGE=eco THREADS=4"
-says = "FAIL: clean run: bist_fail is 1 after 7695 cycles, expected 0"
+says = "FAIL: clean run: bist_fail is 1 after 7696 cycles, expected 0"
 needs = ["build/ring_hough/eco/ring_hough.def", "build/ring_hough/sim/eco/ring_hough.v"]
 
 # make signoff holds the frozen layout's setup and hold with its fill. This fault plants a hold mistake at the

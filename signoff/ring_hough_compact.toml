@@ -168,7 +168,7 @@ needs = ["build/ring_hough_compact/eco/ring_hough.def", "build/ring_hough_compac
 name = "fail_bit_stuck"
 build = "python3 tests/faults/damage_netlist.py tie-pin build/ring_hough_compact/sim/eco/ring_hough.v 'u_mbist.fail_map[3]' D 1"
 command = "make VARIANT=compact bist-sim NETLIST_STAGE=eco THREADS=4"
-says = "FAIL: clean run: bist_fail is 1 after 7695 cycles, expected 0"
+says = "FAIL: clean run: bist_fail is 1 after 7696 cycles, expected 0"
 needs = ["build/ring_hough_compact/eco/ring_hough.def", "build/ring_hough_compact/sim/eco/ring_hough.v"]
 
 [[fault]]
