@@ -71,16 +71,16 @@ The insertion delay from the ``clk`` pin to every clock pin of a register or
 a macro is at most 3.0 ns, and the skew among them at most 0.6 ns, at every
 corner. Both engines and the concentrator are built to these figures, so that
 the top balances them without delay cells. From release 1.3 the block's
-tree is built anew. In run signoff-10 the insertion delay of the hand-off
-database is 1.570 to 1.931 ns at the slow corner (skew 0.361 ns), 0.990 to
-1.252 ns at the typical (0.262 ns) and 0.664 to 0.880 ns at the fast corner
-(0.216 ns), over every register and macro clock pin, on the extracted wires
+tree is built anew. In run signoff-13 (release 1.6) the insertion delay of
+the hand-off database is 1.566 to 1.942 ns at the slow corner (skew
+0.376 ns), 0.988 to 1.240 ns at the typical (0.252 ns) and 0.663 to 0.861 ns
+at the fast corner (0.198 ns), over every register and macro clock pin, on the extracted wires
 with the kit's cut resistance and with the 5% derate on every arrival, in
 each of the func, capture and shift modes. These are the figures that the
 chip can rely on, and they lie about 0.6 ns earlier at the slow corner than
 release 1.2.1's (2.099 to 2.675 ns), so the chip's tree must take them from
-the release 1.3 models. The largest typical slew at a register is 62.3 ps by
-the project's check.
+the models of release 1.3 or later. The largest typical slew at a register is
+61.7 ps by the project's check.
 
 Reset
 -----
@@ -163,7 +163,7 @@ grade keep every configuration word that the hit port took before
 after the request, or one waiting behind a LOCUS_WRITE, so a chip that
 carries them must send its settings again after each memory test. The repair
 was added to each layout after routing, with five cells beside the control
-unit (``repair/README.rst``); pins and outline are those of release 1.5, and
+unit (``repair/``); pins and outline are those of release 1.5, and
 the views are written anew from the repaired databases.
 
 Candidate word bit 63
@@ -240,10 +240,11 @@ setup at the slow corner and of hold at the slow and fast corners must not be
 negative in any of the func, capture and shift modes. The hand-off layout
 passes this check. The block's routed repair was made on such parasitics,
 and its square fill keeps 0.6 um (Metal2, Metal3) and 1.3 um (Metal4,
-Metal5) from the wires. In run signoff-10 the fill adds 34 pF (7%) of wire
-capacitance and leaves the changed block +0.477 ns of setup at the slow
-corner (+0.563 ns without fill) and +0.099 ns of hold at the fast corner in
-the project's extraction, functional mode (run fill-2). The chip should still
+Metal5) from the wires. In run signoff-13 the fill leaves the changed block
++0.476 ns of setup at the slow corner (+0.565 ns without fill) and +0.118 ns
+of hold at the fast corner in the project's extraction, functional mode (run
+fill-2 gives the method and the 34 pF, 7%, of wire capacitance that the fill
+added to release 1.3's layout). The chip should still
 leave that difference when it times the block on the SPEF, which has no
 fill.
 
@@ -276,16 +277,16 @@ clock-to-output.
 ==============================  =================  =================  ====================
 Model                           Cells              SRAMs              Clock tree path (ns)
 ==============================  =================  =================  ====================
-``ring_hough_slow_1p08V_125C``  slow_1p08V_125C    slow_1p08V_125C    1.41 to 1.76
-``ring_hough_typ_1p20V_25C``    typ_1p20V_25C      typ_1p20V_25C      0.90 to 1.15
-``ring_hough_fast_1p32V_m40C``  fast_1p32V_m40C    fast_1p32V_m55C    0.61 to 0.82
+``ring_hough_slow_1p08V_125C``  slow_1p08V_125C    slow_1p08V_125C    1.41 to 1.77
+``ring_hough_typ_1p20V_25C``    typ_1p20V_25C      typ_1p20V_25C      0.90 to 1.14
+``ring_hough_fast_1p32V_m40C``  fast_1p32V_m40C    fast_1p32V_m55C    0.61 to 0.80
 ==============================  =================  =================  ====================
 
 The kit has no SRAM view at -40 C, so the fast model takes the SRAMs' view at
 -55 C. The clock tree path runs from ``clk`` to every register and macro clock
 pin at zero input slew, on the extracted wires without the derate, and the
-figures above are those of the models of release 1.3 (commit f33c67c),
-which run signoff-10 rebuilt from the changed database and compared with the
+figures above are those of the models of release 1.6 (commit 196d0b2),
+which run signoff-13 rebuilt from the changed database and compared with the
 committed ones. They are smaller than those of section
 Clock, which include the derate and the clock port's driver.
 
@@ -379,26 +380,26 @@ The clock reaches every register and macro clock pin of the derivative in
 the times below, on the extracted wires with the kit's cut resistance and
 with the 5% derate on every arrival, in each of the func, capture and shift
 modes, registers behind the gates included (the project's clock check in run
-signoff-11). The largest slew at a register at the typical corner is 63.0 ps
+signoff-13). The largest slew at a register at the typical corner is 63.0 ps
 by that check, against 150 ps.
 
 ======  ====================  ========
 Corner  Insertion delay       Skew
 ======  ====================  ========
-slow    1.791 to 2.177 ns     0.385 ns
-typ     1.115 to 1.399 ns     0.284 ns
-fast    0.735 to 0.956 ns     0.221 ns
+slow    1.791 to 2.173 ns     0.381 ns
+typ     1.115 to 1.397 ns     0.282 ns
+fast    0.735 to 0.954 ns     0.219 ns
 ======  ====================  ========
 
 The tree's leaves span 100 um at most, so that none drives registers on both
 sides of a macro (run clock-2), and its upper branches have a repeater every
-600 um, as the block's (run clock-4). In run signoff-11 the derivative has
-+0.387 ns of setup slack at the slow corner and +0.091 ns of hold slack at
-the fast corner, and its workload power is 54.49 mW. Its static drop from the
-five feed points is 0.97% (VDD) at 1.25 times that power, against 2% per
+600 um, as the block's (run clock-4). In run signoff-13 the derivative has
++0.398 ns of setup slack at the slow corner and +0.091 ns of hold slack at
+the fast corner, and its workload power is 54.50 mW. Its static drop from the
+five feed points is 0.98% (VDD) at 1.25 times that power, against 2% per
 rail. Its SPEF leaves out the fill as the block's does; with the fill as
 floating metal its setup slack is +0.023 ns and its hold slack +0.056 ns in
-functional mode (run gate-1). Its routed repair, like the block's, reads the
+functional mode and +0.041 ns in the test modes (run signoff-13). Its routed repair, like the block's, reads the
 fill's parasitics. Its Metal2 and Metal3 solid fill keeps 0.8 um from the
 wires.
 
@@ -445,22 +446,22 @@ fill is the cell ``ring_hough_fast_fill_TopMetal2``.
 Each macro's read port clock (``A_CLK``) is taken from one tree buffer before
 the leaf that drives the macro's other clock pins, so that the SRAM reads start
 at the early side of the register window. The clock reaches every register
-and macro clock pin as below (the project's clock check in run signoff-12,
-on the layout of trial E1 of run route-4), and the largest slew at a register
-at the typical corner is 65.1 ps.
+and macro clock pin as below (the project's clock check in run signoff-13,
+on the layout of trial E1 of run route-4 with the repair), and the largest
+slew at a register at the typical corner is 65.1 ps.
 
 ======  ====================  ========
 Corner  Insertion delay       Skew
 ======  ====================  ========
-slow    1.625 to 2.043 ns     0.418 ns
-typ     1.028 to 1.308 ns     0.280 ns
-fast    0.699 to 0.892 ns     0.193 ns
+slow    1.623 to 2.053 ns     0.430 ns
+typ     1.027 to 1.317 ns     0.290 ns
+fast    0.698 to 0.900 ns     0.202 ns
 ======  ====================  ========
 
 The earliest pin is a read port clock and the latest a memory test clock. At
 150 MHz the speed grade keeps +0.249 ns of setup slack at the slow corner and
-+0.069 ns of hold slack at the fast corner by sign-off, +0.197 ns of setup
-with its fill floating, and draws 63.19 mW on the workload (run signoff-12).
++0.070 ns of hold slack at the fast corner by sign-off, +0.088 ns of setup
+with its fill floating, and draws 63.19 mW on the workload (run signoff-13).
 Its static drop from the five feed points is 1.14% (VDD) at 1.25 times that
 power, against 2% per rail.
 

@@ -748,7 +748,9 @@ platform's estimate settings had given Metal1 ten times the kit's sheet
 resistance and every cut a tenth of the kit's resistance. On the block laid
 out again for release 1.3 (run signoff-10), on the same power grid, the
 changed block draws 67.91 mW, sign-off's drop is 0.70%, and the project's
-analysis gives 1.28% on VDD at 1.25 times that power.
+analysis gives 1.28% on VDD at 1.25 times that power. With the memory test
+request repair of release 1.6 (run signoff-13) these are 67.94 mW, 0.70% and
+1.30%.
 
 The compact derivative of release 1.3 draws 68.00 mW on the same workload
 (run signoff-10). The chip's next revision asks each engine for 15% less, so

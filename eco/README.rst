@@ -6,7 +6,7 @@ with the event's saturation flag, as the interface document specifies in its
 sections Candidate words and Saturation flag. The frozen RTL and scripts stay
 as they are, so that make still rebuilds the frozen database. The frozen RTL
 carries the memory test request repair, which the frozen database takes in
-its ECO stage (``repair/README.rst``), and the change is built on that
+its ECO stage (``repair/``), and the change is built on that
 database. The RTL change is
 ``rtl.patch`` in this folder, which make applies to a copy of the sources. The
 copy, synthesized, is the reference netlist of the change, and the layout

@@ -104,8 +104,7 @@ The changed block (the metal-only change on the block's new database)
 plans 494 connections from 62 spare groups with every tap within 155.9 um
 (the listed tap), moves or removes no cell, and keeps +0.476 ns of setup
 with its fill floating and +0.118 ns of hold. Without the five cells the
-speed grade's final netlist is not equivalent to the repaired RTL (eqcheck
-exit 1). The speed grade's setup with fill falls from release 1.5's +0.197
+speed grade's final netlist is not equivalent to the repaired RTL (the check ends with exit 1). The speed grade's setup with fill falls from release 1.5's +0.197
 to +0.088 ns. Its worst path with the fill is now from
 ``u_center.u_config.peak_threshold[7]`` to histogram bank 6's
 ``take_over[0]``, +0.436 ns without the fill; the ECO stage's repairs, which
