@@ -68,6 +68,7 @@ edges-1              e953a42  bench, port edges      --      --      --      -- 
 request-1            31ff8f9  ECO, project checks    +0.386  0       +0.065  0         0      --
 signoff-13           196d0b2  sign-off, four PASS    +0.570  0       +0.114  0         0      940,667
 signoff-13 fast      196d0b2  sign-off, PASS         +0.249  0       +0.070  0         0      942,673
+release-8            196d0b2  release, four PASS     +0.570  0       +0.114  0         0      940,667
 ===================  =======  =====================  ======  ======  ======  ========  =====  ==========
 
 place-1 times hold with ideal clocks, before the tree. From signoff-1 on, the
@@ -138,5 +139,5 @@ edges-1 counts the edges at the ports after reset, a memory test request
 and an empty event, on the RTL with the memory test request repair. request-1 lays the repair out anew
 on all three layouts, which was not taken further, and then adds it by the
 ECO stage to release 1.5's layouts; its row gives the block's ECO stage.
-signoff-13 is release 1.6, with the repair in every layout; its block rows
-are the changed layout's, as for signoff-12.
+signoff-13 and release-8 are release 1.6, with the repair in every layout;
+their block rows are the changed layout's, as for signoff-12.
